@@ -1,0 +1,17 @@
+{
+  "top": "vdu",
+  "files": ["rtl/vdu_pkg.sv", "rtl/clock_gate.sv", "rtl/vdu_sram_64x64.sv", "rtl/vdu_sram_32x46.sv", "rtl/vdu.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "vdu_tb", "files": ["model/vdu_model.sv", "tb/vdu_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/vdu_model.sv",
+  "macros": ["fakeregfile_64x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vdu_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,343 @@
+.. ==========================================================================
+.. specification.rst  VDU specification, floorplan and clocking
+.. ==========================================================================
+
+=============================================
+VDU vector decode unit: specification
+=============================================
+
+1 Design
+========
+
+The VDU is the vector decode and configuration-tracking unit of one core of a
+RISC-V vector application processor (RVV 1.0, VLEN 256, ELEN 64). It sits
+between the scalar core's dispatch stage and the vector lanes, and the chip has
+eight of them. Each cycle it accepts two vector instructions, resolves vset
+instructions against 32 speculative configuration versions, checks legality
+against the speculative vtype, cracks every instruction into per-register
+128-bit micro-ops and queues them in eight SRAM banks, from which four
+micro-ops per cycle leave for the lane sequencer. It is one flat block in
+ASAP7, clocked at 800 MHz, with 20 two-port macros.
+
+Register fields are taken from their fixed positions in the base encoding (rd
+at bits 11 to 7, rs1 at 19 to 15, rs2 at 24 to 20) in parallel with the opcode
+decode, as *Instruction Set Architecture Overview*, section "Instruction
+encoding formats", describes. Instructions are cracked by class into a number
+of micro-ops, as in the decode unit of *Research on a RISC-V Instruction Retire
+Unit and Cache-Coherent Bus System (part 2)*, section 1.2.4. Unlike that unit,
+whose single long-class channel serves only the oldest instruction, the cracker
+here fills its four slots from any class (section 3.3).
+
+The ports, formats, decode tables and protocols are given in the interface
+specification. This document gives the internal organisation and the
+physical plan.
+
+2 Pipeline
+==========
+
+The pipeline is listed below by stage. Each stage is one cycle of the 1.25 ns
+clock.
+
+.. table:: Pipeline stages
+
+   =====  =======================  ===============================================================
+   stage  unit                     work
+   =====  =======================  ===============================================================
+   P      input stage              ``disp_`` port registers
+   I      input stage              four-entry skid buffer, configuration packets applied at its head
+   D      decode and tracker       both slots decoded against the speculative vtype, slot 1 sees a
+                                   vset in slot 0, up to two versions allocated, queue positions
+                                   assigned, in-flight table written
+   C      cracker                  four-entry decoded-instruction buffer, up to four micro-ops into
+                                   the C register
+   W1     write crossbar           micro-op to bank (position mod NB), per-bank write register
+   W2     queue banks              macro write, entry visible to dequeue after this edge
+   Q0     dequeue control          up to four requests, limited by credits, into the per-bank
+                                   request registers
+   Q1     read address             request register straight to the macro address pins
+   Q2     macro read, half         macro access, then a 4-to-1 select in each row into the row
+          crossbar                 register
+   Q3     final merge              2-to-1 select between the rows into the output register
+   =====  =======================  ===============================================================
+
+A micro-op requested in Q0 is in the output register at the end of Q3, four
+cycles later, for every bank. No register stands between a request register and
+a macro's address pins, or between a macro's read data and the row register,
+because either would add a stage.
+
+3 Units
+=======
+
+3.1 Input stage
+---------------
+
+The ``disp_`` ports are registered and then written into a skid buffer of four
+entries. ``disp_ready`` is computed from the buffer's occupancy after the
+current cycle and registered, so it is high only when two more entries are
+free. Configuration packets are applied when they reach the head of the buffer
+and are never passed to decode.
+
+3.2 Decode and configuration tracker
+------------------------------------
+
+Two decoders work in parallel on the two oldest entries of the skid buffer.
+Only the vtype field of a vset in slot 0 is on the serial path into slot 1's
+legality check, because the cracker splits by EMUL and never by vl. The vl of a
+vset (64-bit AVL against VLMAX) is computed beside it and feeds the history
+write, except for a keep-vl vset in slot 1, which takes slot 0's vl.
+
+The tracker keeps, per version, its creator's ROB tag, its vtype, the retired
+and pending flags and its queue boundary, the position below which every
+micro-op of the version lies. Stage D assigns queue positions from a running
+counter, so the position of every instruction is known before it reaches the
+cracker. The in-flight table holds the ROB tag and first position of every
+unretired instruction with micro-ops (64 entries), in program order.
+
+3.3 Cracker
+-----------
+
+The decoded-instruction buffer holds four instructions. Each cycle the four
+output slots are filled from the oldest buffered instructions in order, as
+many micro-ops of each as remain, up to the rate cap. An instruction of any
+class can start in any slot, and one that finishes can be followed by the next
+in the same cycle, so a mix of four-micro-op and one-micro-op instructions
+keeps four micro-ops per cycle.
+
+3.4 Queue, crossbars and dequeue
+--------------------------------
+
+The queue has NB banks of 64 entries, each bank built from two 64x64 macros
+holding the low and high 64 bits of a micro-op. Position ``p`` lies in bank
+``p mod NB`` at row ``(p div NB) mod 64``. Four consecutive positions lie in four
+different banks for NB of 6 to 8, so each bank takes at most one write and one
+read per cycle and throughput does not depend on NB. The queue holds
+``64 * NB`` entries.
+
+An entry is free for writing once its read has sampled the macro, at the end
+of Q1, so no macro ever sees a read and a write of one address in the same
+cycle. The write masks are tied high.
+
+3.5 History
+-----------
+
+Four copies of the 32x46 macro hold the configuration word of every version.
+They are written with the same word in the same cycle, through a write queue
+of four words drained one per cycle. New versions (up to two per cycle) and
+fault-only-first vl reports enter the queue, and allocation stalls while it has
+no room. Each copy has one reader: flush recovery, the lane sequencer, the
+load-store unit and ``csr_`` read-back. A read compares its version with the
+queue and takes the newest queued word where there is one, and does not enable
+the macro when the word is being written in that cycle. The one write port
+limits sustained configuration changes to one per cycle.
+
+4 Versions, retire and flush
+============================
+
+Versions are allocated in ring order, up to two per cycle. The oldest live
+version is freed once the instruction that made the next version has retired
+and the release position of the queue has passed the version's boundary. The
+release position is the oldest delivered micro-op whose credit has not come
+back (credits count in delivery order), or else the oldest live micro-op in
+Q0 to Q3, or else the head. Up to two versions are freed per cycle.
+
+Queue positions are 11-bit sequence numbers compared by the sign of their
+difference. Decode stalls before the newest position gets more than 1016
+positions ahead of the oldest unretired instruction's first position, so every
+comparison stays within half the number range even after flushes that skip
+positions.
+
+A flush seen on ``rob_`` in cycle F is handled as follows. In F+1 the input
+stage and decode drop every instruction younger than the flush tag that was
+transferred in F or earlier, the version ring rolls back, and the in-flight
+table is searched for the oldest younger instruction. Its first position is
+the kill position. In F+2 the back half kills every micro-op at or above the
+kill position in the cracker, the write stages and Q0 to Q3, and each killed
+micro-op in Q0 to Q3 returns its credit in that cycle. The tail moves to the
+kill position, or to the head if the head has already passed it. The output
+register is loaded with the flush marker instead of micro-ops, so the marker is
+on ``uop_`` in F+3. Decode resumes once the surviving version's vl has been read
+back from the flush copy.
+
+5 Credits
+=========
+
+The credit counter starts at 48, the size of the lane sequencer's buffer. The
+loop from a request to the first request that can reuse its credit is eight
+cycles: Q0 to Q3, one cycle in the sequencer, the sequencer's credit register,
+then the block's credit register and counter. A configuration read by the
+sequencer when a new version arrives adds up to four cycles. The following
+table gives the credits that each loop length needs at four micro-ops per
+cycle.
+
+.. table:: Credit loop
+
+   ===========================================  ======  =======
+   loop                                         cycles  credits
+   ===========================================  ======  =======
+   request to reuse, sequencer without waiting  8       32
+   with a configuration read                    12      48
+   ===========================================  ======  =======
+
+6 Reset
+=======
+
+The reset is synchronous, because no ASAP7 scan flip-flop has an asynchronous
+reset. ``rst_n`` is registered once at the north edge. That register resets the
+port registers, and one further register per half resets the rest, so the
+port registers are in reset one cycle ahead of the units and ``disp_ready`` is
+low in the first cycle in which the input stage is in reset. After reset the
+block writes version 0 into every history copy before it raises ``disp_ready``,
+drops the reset indication and answers reads.
+
+7 Clocks and modes
+==================
+
+There is one clock, ``clk``. The modes are listed below.
+
+.. table:: Modes
+
+   =========  ========  ==============  ====================================================
+   mode       period    ``scan_en``     timed at
+   =========  ========  ==============  ====================================================
+   ``func``   1.25 ns   0 (case)        SS 0.63 V 100 C with maximum RC, FF with minimum RC
+   ``shift``  10 ns     1 (case)        SS and FF
+   =========  ========  ==============  ====================================================
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes, with 5%
+on-chip variation on cells and nets and 10% on the macros, which have only a
+typical view. Every register group with an enable is clock-gated through the
+``clock_gate`` wrapper on the kit's ICG cell, whose test enable is ``scan_en``.
+Every flip-flop is a scan flip-flop, on one of 16 chains.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is 1.4 tall to 1 wide, sized from a starting utilization of 46%,
+the area of the scan-inserted standard cells plus the macros over the core
+area. The macro area is fixed and is derived below.
+
+.. table:: Macro area
+
+   ==================  =====  =============  ==========
+   macro               count  size (um)      area (um2)
+   ==================  =====  =============  ==========
+   fakeregfile_64x64   16     8.36 x 28.0    3,745
+   fakeregfile_32x46   4      6.08 x 16.8    409
+   total                                     4,154
+   ==================  =====  =============  ==========
+
+With the planned 48,000 cells at about 0.12 um2 each (5,800 um2), the core is
+``(5,800 + 4,154) / 0.46 = 21,600 um2``, or about 124 um wide and 174 um tall.
+The outline is fixed at RTL freeze from the measured cell area.
+
+8.2 Macro rows
+--------------
+
+The queue banks form two rows of face-to-face macro pairs, banks 0 to NB/2-1
+along the north edge and the rest along the south edge. In each pair the
+low-half macro is mirrored (MY) so that its pins face east, and the high-half
+macro stands in R0 with its pins facing west, so both open into one channel.
+No macro is rotated, because their pins are on M4. A pair with an 8 um channel
+is 24.7 um wide, so a row of four pairs takes 98.9 um of the 124 um core width,
+which leaves a central gap of about 12 um for the north or south pins and
+about 6 um at each end. The per-bank write and request registers sit at the
+channel's inner mouth, and the half crossbar with its row register runs along
+the row's inner face. The rows take 28 um each, which leaves a middle band of
+about 118 um.
+
+The history copies sit at their readers: the ``csr_`` copy at the west pins,
+the flush-recovery copy west of centre beside the tracker, the sequencer copy at
+the east pins and the load-store unit copy above the south row's central gap.
+
+8.3 Monitor keep-out
+--------------------
+
+The power team's 12 x 12 um monitor has its lower-left corner at 55% of the die
+width and 45% of the die height. It holds no cell and no M1 to M5 shape of any
+net, power included. It lies in the middle band where a single central read
+crossbar would want to be, so the read crossbar is split: a half crossbar along
+the inner face of each row (Q2), and the final merge with the output registers
+at the east edge (Q3), east of the keep-out. Read data runs along the rows and
+turns at the east edge, so no crossbar bus crosses the keep-out, and M6 and M7
+pass over it.
+
+8.4 Pins
+--------
+
+Pins are placed by edge and prefix. The following table gives the pin count
+and mean pitch of each edge for the 174 um sides and 124 um ends.
+
+.. table:: Pins by edge
+
+   =====  =============================  =====  ==========
+   edge   groups                         pins   pitch (um)
+   =====  =============================  =====  ==========
+   west   ``disp_``, ``csr_``            369    0.47
+   north  ``rob_``, ``clk``, ``rst_n``   20     6.2
+   east   ``uop_``, ``seq_``             555    0.31
+   south  ``lsu_``, ``scan_``            83     1.5
+   =====  =============================  =====  ==========
+
+Each edge needs far fewer tracks than M4 and M5 offer at their 48 nm pitch.
+
+8.5 Path budgets
+----------------
+
+The budgets below are estimates from the Liberty figures (macro clock to data
+218 ps and setup 50 ps, both with 10% derating) and are checked by the
+placed and routed timing.
+
+.. table:: Stage budgets
+
+   ======  ==================================================  ============
+   stage   path                                                estimate
+   ======  ==================================================  ============
+   Q1      request register to macro address, 60 um            about 250 ps
+   Q2      macro data, 4-to-1 select, 55 um along the row      about 450 ps
+   Q3      row register, 120 um to the east edge, 2-to-1       about 300 ps
+   D       slot 0 vset vtype into slot 1 legality              about 800 ps
+   ======  ==================================================  ============
+
+Each is below the 1,212 ps left by the period and setup uncertainty.
+
+9 Power and IR drop
+===================
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
+M2 rails, M5 and M6 straps, sparse M7 straps so that the directions alternate
+from M5 up, and an M8 and M9 mesh, with macro grids joining the macros' M4
+power pins to the M5 straps. Rails and straps on M1 to M5 are cut around the
+keep-out. For the drop analysis each 64x64 macro adds 1.2 mW and each 32x46
+macro 0.6 mW (21.6 mW in all), which are estimates because the models carry no
+power. The grid is fed at the chip's bumps, modelled as source points on the M9
+straps at a 50 um pitch for each rail. Two macro pairs per 50 um of row draw
+4.8 mW, about 2.8 W/mm2 over the row against a block average near 1 W/mm2, so
+the M8 and M9 straps are denser over the rows and the drop is reported for each
+row tile. The drop limit is 3% per rail.
+
+10 Targets
+==========
+
+The specification's targets are listed below with the check that measures
+each.
+
+.. table:: Targets
+
+   ========================  ====================================================  ====================================
+   target                    value                                                 measured by
+   ========================  ====================================================  ====================================
+   clock                     800 MHz in ``func``, 100 MHz in ``shift``, setup at   ``signoff`` (timing)
+                             SS, hold at SS and FF
+   SLVT cells                at most 32% of cells                                  own script on the final netlist
+   starting utilization      46%                                                   own script at the floorplan
+   static IR drop            3% per rail                                           ``signoff`` (ir)
+   dequeue latency           at most 4 cycles, every bank                          testbench and own script
+   throughput                2 instructions and 4 micro-ops per cycle, sustained   testbench figures
+   monitor keep-out          no cell, no M1 to M5 shape                            own script
+   ========================  ====================================================  ====================================
+
+The limits are kept in ``signoff/vdu.limits.toml``. The block has one level,
+so flat timing across levels is the level's own timing.
