@@ -459,8 +459,12 @@ returned pending, and drops reads of versions that a flush has freed.
 
 ``csr_`` reports every vset and every legal fault-only-first load once, in
 program order, with the vtype and vl of the version that it made, as soon as
-that version is no longer pending. Reports of flushed instructions are never
-sent. ``csr_valid`` is high for one cycle per report.
+that version is no longer pending. ``csr_valid`` is high for one cycle per
+report. A report can come before a flush of its instruction. Reports on
+``csr_`` up to cycle ``F + 1`` of a flush seen in cycle ``F`` may belong to
+flushed instructions, and the core discards those. Reports from cycle ``F + 2``
+on never do. The reorder buffer retires a vset or fault-only-first load only
+after its report.
 
 9 History word
 ==============
@@ -489,8 +493,9 @@ registers, and through one more register into every unit. ``disp_ready`` is
 therefore low in the first cycle in which the input stage is in reset, and a
 transfer accepted before that is lost. After ``rst_n`` rises the block writes
 version 0 into every history copy, then raises ``disp_ready`` and answers
-reads. ``uop_reset`` and ``lsu_reset`` are high from the cycle after the north
-register captures a low ``rst_n`` until that point.
+reads. ``uop_reset`` and ``lsu_reset`` are port registers reset by the north
+register, so they rise in the cycle in which ``disp_ready`` falls and stay high
+until that point.
 
 While the indication is high the lane sequencer drops every micro-op that it
 holds from the block and returns no credit for it, and the load-store unit
