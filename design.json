@@ -43,6 +43,7 @@
     "top": "vdu_tb",
     "files": [
       "model/vdu_model.sv",
+      "tb/vdu_tb_pkg.sv",
       "tb/vdu_tb.sv"
     ],
     "inc": [],
@@ -50,7 +51,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crack",
+      "+test=random +seed=1",
+      "+test=vset +seed=1",
+      "+test=dequeue",
+      "+test=flush +seed=1",
+      "+test=versions",
+      "+test=reset +seed=1",
+      "+test=config +seed=1",
+      "+test=illegal +seed=1",
+      "+test=ff +seed=1",
+      "+test=reads +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

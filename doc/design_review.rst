@@ -40,7 +40,7 @@ fails if the fault comes back. Bench runs are named by their plusargs.
    R6    A fault-only-first load trimmed vl, but    high      The load allocates a version with a            ``test=ff``
          younger instructions and ``csr_`` kept               provisional vl, made final by the load-store
          the vset's vl.                                       unit's report.
-   R7    A read-address or read-data register       high      No register between the request register and   ``test=latency``; register stages
+   R7    A read-address or read-data register       high      No register between the request register and   ``test=dequeue``; register stages
          beside each bank made dequeue five or                the macro address pins, or between macro data  of the netlist (not yet built)
          six cycles.                                          and the row register.
    R8    32 credits over an 8-cycle loop gave       high      The counter issues the sequencer's whole       ``test=workload``
@@ -48,7 +48,7 @@ fails if the fault comes back. Bench runs are named by their plusargs.
          minimum latency.
    R9    A configuration read per new version       medium    48 credits cover a 12-cycle loop.              ``test=workload``, ``test=vset``
          stretched the loop to 12 cycles.
-   R10   One decoded pair per cycle, long class     medium    A four-entry decoded-instruction buffer        ``test=mix``
+   R10   One decoded pair per cycle, long class     medium    A four-entry decoded-instruction buffer        ``test=crack``
          in slot 0 only, ran a memchr loop at                 between decode and the cracker.
          56% of the target.
    R11   The macro rows exceeded the 3% drop with   medium    Sparse M7 straps, denser M8 and M9 over the    signoff ir with the bump feed
@@ -67,7 +67,7 @@ fails if the fault comes back. Bench runs are named by their plusargs.
    C5    Repeated flushes that skip positions       high      11-bit positions, and decode stalls before     ``test=flush``
          stretched the span past what the                     the newest position is 1016 ahead of the
          sequence numbers compare.                            oldest unretired one.
-   C6    A long-class unit that serves only the     high      The cracker fills its slots from any class,    ``test=mix``
+   C6    A long-class unit that serves only the     high      The cracker fills its slots from any class,    ``test=crack``
          oldest instruction ran a load-then-mask              continuing into the next instruction in the
          mix at 2.5 micro-ops per cycle.                      same cycle.
    ====  =========================================  ========  =============================================  =================================

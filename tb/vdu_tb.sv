@@ -1,0 +1,2318 @@
+// ==========================================================================
+// vdu_tb.sv  Self-checking top-level testbench of the VDU
+// ==========================================================================
+
+module vdu_tb;
+
+  import vdu_model_pkg::*;
+  import vdu_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ========================================================================
+  // Design under test
+  // ========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic [1:0]   disp_valid;
+  logic [1:0]   disp_config;
+  logic [63:0]  disp_insn;
+  logic [127:0] disp_rs1;
+  logic [127:0] disp_rs2;
+  logic [15:0]  disp_tag;
+  logic         disp_ready;
+  logic         csr_valid;
+  logic [7:0]   csr_tag;
+  logic [8:0]   csr_vl;
+  logic [8:0]   csr_vtype;
+  logic         csr_drained;
+  logic         rob_flush_valid;
+  logic [7:0]   rob_flush_tag;
+  logic         rob_retire_valid;
+  logic [7:0]   rob_retire_tag;
+  logic [3:0]   uop_valid;
+  logic [511:0] uop_data;
+  logic         uop_flush;
+  logic [7:0]   uop_flush_tag;
+  logic [2:0]   uop_credit;
+  logic         uop_reset;
+  logic         seq_req_valid;
+  logic [4:0]   seq_req_version;
+  logic         seq_rsp_valid;
+  logic         seq_rsp_pending;
+  logic [8:0]   seq_rsp_vtype;
+  logic [8:0]   seq_rsp_vl;
+  logic         lsu_req_valid;
+  logic [4:0]   lsu_req_version;
+  logic         lsu_rsp_valid;
+  logic         lsu_rsp_pending;
+  logic [8:0]   lsu_rsp_vtype;
+  logic [8:0]   lsu_rsp_vl;
+  logic         lsu_vl_valid;
+  logic [4:0]   lsu_vl_version;
+  logic [7:0]   lsu_vl_tag;
+  logic [8:0]   lsu_vl_value;
+  logic         lsu_reset;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  vdu dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .disp_valid       (disp_valid),
+    .disp_config      (disp_config),
+    .disp_insn        (disp_insn),
+    .disp_rs1         (disp_rs1),
+    .disp_rs2         (disp_rs2),
+    .disp_tag         (disp_tag),
+    .disp_ready       (disp_ready),
+    .csr_valid        (csr_valid),
+    .csr_tag          (csr_tag),
+    .csr_vl           (csr_vl),
+    .csr_vtype        (csr_vtype),
+    .csr_drained      (csr_drained),
+    .rob_flush_valid  (rob_flush_valid),
+    .rob_flush_tag    (rob_flush_tag),
+    .rob_retire_valid (rob_retire_valid),
+    .rob_retire_tag   (rob_retire_tag),
+    .uop_valid        (uop_valid),
+    .uop_data         (uop_data),
+    .uop_flush        (uop_flush),
+    .uop_flush_tag    (uop_flush_tag),
+    .uop_credit       (uop_credit),
+    .uop_reset        (uop_reset),
+    .seq_req_valid    (seq_req_valid),
+    .seq_req_version  (seq_req_version),
+    .seq_rsp_valid    (seq_rsp_valid),
+    .seq_rsp_pending  (seq_rsp_pending),
+    .seq_rsp_vtype    (seq_rsp_vtype),
+    .seq_rsp_vl       (seq_rsp_vl),
+    .lsu_req_valid    (lsu_req_valid),
+    .lsu_req_version  (lsu_req_version),
+    .lsu_rsp_valid    (lsu_rsp_valid),
+    .lsu_rsp_pending  (lsu_rsp_pending),
+    .lsu_rsp_vtype    (lsu_rsp_vtype),
+    .lsu_rsp_vl       (lsu_rsp_vl),
+    .lsu_vl_valid     (lsu_vl_valid),
+    .lsu_vl_version   (lsu_vl_version),
+    .lsu_vl_tag       (lsu_vl_tag),
+    .lsu_vl_value     (lsu_vl_value),
+    .lsu_reset        (lsu_reset),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // ========================================================================
+  // Run control
+  // ========================================================================
+
+  localparam int CREDITS   = 48;
+  localparam int HIST      = 16;
+  localparam int MAX_ERROR = 20;
+
+  string   test_name;
+  int      seed;
+  real     period_ns;
+  int      cyc;
+  int      errors;
+  int      cycle_limit;
+  int      last_progress;
+  VduModel model;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cyc, message);
+    if (errors >= MAX_ERROR) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void expect_true(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic int rnd(int low, int high);
+    return $urandom_range(high, low);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic logic [63:0] rnd64();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // ========================================================================
+  // Bench state
+  // ========================================================================
+
+  // Inputs for the next cycle
+  logic         nx_rst_n;
+  logic [1:0]   nx_disp_valid;
+  logic [1:0]   nx_disp_config;
+  logic [63:0]  nx_disp_insn;
+  logic [127:0] nx_disp_rs1;
+  logic [127:0] nx_disp_rs2;
+  logic [15:0]  nx_disp_tag;
+  logic         nx_flush_valid;
+  logic [7:0]   nx_flush_tag;
+  logic         nx_retire_valid;
+  logic [7:0]   nx_retire_tag;
+  logic [2:0]   nx_credit;
+  logic         nx_seq_valid;
+  logic [4:0]   nx_seq_version;
+  logic         nx_lsu_valid;
+  logic [4:0]   nx_lsu_version;
+  logic         nx_vl_valid;
+  logic [4:0]   nx_vl_version;
+  logic [7:0]   nx_vl_tag;
+  logic [8:0]   nx_vl_value;
+
+  // Reset tracking: fall, rise and ready cycles of the latest reset
+  bit      last_rst_n;
+  int      reset_fall;
+  int      reset_rise;
+  int      ready_cycle;
+  bit      judging;
+  bit      garbage;
+
+  // Scalar core
+  item_t       program_queue[$];
+  item_t       slot_item[2];
+  logic [7:0]  slot_tag[2];
+  int          slot_count;
+  logic [7:0]  next_tag;
+  logic [7:0]  retire_tag;
+  bit          core_hold;
+  int          core_width;
+  int          bubble_pct;
+  int          tag_gap_max;
+  bit          auto_retire;
+  int          retire_lag;
+  bit          flush_request;
+  logic [7:0]  flush_request_tag;
+  bit          retire_request;
+  logic [7:0]  retire_request_tag;
+
+  // Lane sequencer
+  class SeqEntry;
+    Insn insn;
+    int  index;
+    int  arrive;
+    int  extra;
+    bit  squashed;
+    int  read_id;
+    int  lsu_read_id;
+  endclass
+
+  class ReadRequest;
+    int  id;
+    int  version;
+    Ver  target;
+    bit  anchored;
+    bit  garbage;
+  endclass
+
+  SeqEntry     seq_buffer[$];
+  bit          seq_hold;
+  bit          credit_manual;
+  int          manual_credit;
+  int          free_delay_max;
+  int          free_skip_pct;
+  int          seq_last_version;
+  int          seq_last_read;
+  int          lsu_last_version;
+  int          lsu_last_read;
+  int          read_serial;
+  int          read_done_cycle[int];
+  ReadRequest  seq_queue[$];
+  ReadRequest  lsu_queue[$];
+  ReadRequest  seq_issued[HIST];
+  ReadRequest  lsu_issued[HIST];
+  int          extra_read_pct;
+
+  // Load-store unit reports
+  typedef struct {
+    int         due;
+    logic [4:0] version;
+    logic [7:0] tag;
+    int         value;
+  } report_t;
+
+  report_t     report_queue[$];
+  int          report_delay_max;
+  int          bogus_report_pct;
+
+  // Scoreboard
+  int          expect_insn;
+  int          expect_index;
+  int          csr_ptr;
+  int          marker_cycles[$];
+  int          drain_boundary[$];
+
+  // Counters since the latest ready point
+  int          delivered_total;
+  int          returned_total;
+  int          returned_at[int];
+  int          delivered_at[int];
+  int          transfers_total;
+  int          packets_total;
+  int          uops_total;
+  int          uop_position;
+  int          idle_uop_cycles;
+
+  // Dequeue measurement
+  int          credit_probe_cycle;
+  bit          trace;
+  int          probe_arrival;
+  int          probe_position;
+  bit          probe_after_reset;
+
+  // ========================================================================
+  // Clock and input drive
+  // ========================================================================
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  function automatic void clear_next();
+    nx_disp_valid   = 0;
+    nx_disp_config  = 0;
+    nx_disp_insn    = 0;
+    nx_disp_rs1     = 0;
+    nx_disp_rs2     = 0;
+    nx_disp_tag     = 0;
+    nx_flush_valid  = 0;
+    nx_flush_tag    = 0;
+    nx_retire_valid = 0;
+    nx_retire_tag   = 0;
+    nx_credit       = 0;
+    nx_seq_valid    = 0;
+    nx_seq_version  = 0;
+    nx_lsu_valid    = 0;
+    nx_lsu_version  = 0;
+    nx_vl_valid     = 0;
+    nx_vl_version   = 0;
+    nx_vl_tag       = 0;
+    nx_vl_value     = 0;
+  endfunction
+
+  task automatic drive_inputs();
+    rst_n            = nx_rst_n;
+    disp_valid       = nx_disp_valid;
+    disp_config      = nx_disp_config;
+    disp_insn        = nx_disp_insn;
+    disp_rs1         = nx_disp_rs1;
+    disp_rs2         = nx_disp_rs2;
+    disp_tag         = nx_disp_tag;
+    rob_flush_valid  = nx_flush_valid;
+    rob_flush_tag    = nx_flush_tag;
+    rob_retire_valid = nx_retire_valid;
+    rob_retire_tag   = nx_retire_tag;
+    uop_credit       = nx_credit;
+    seq_req_valid    = nx_seq_valid;
+    seq_req_version  = nx_seq_version;
+    lsu_req_valid    = nx_lsu_valid;
+    lsu_req_version  = nx_lsu_version;
+    lsu_vl_valid     = nx_vl_valid;
+    lsu_vl_version   = nx_vl_version;
+    lsu_vl_tag       = nx_vl_tag;
+    lsu_vl_value     = nx_vl_value;
+    scan_en          = 1'b0;
+    scan_in          = 16'd0;
+  endtask
+
+  // Inputs change just after the rising edge, and outputs are sampled and
+  // judged at the falling edge. Tests advance one cycle per processed edge.
+  event cycle_done;
+
+  always @(posedge clk) begin
+    #0.01;
+    cyc++;
+    drive_inputs();
+  end
+
+  always @(negedge clk) begin
+    if (cyc > 0) begin
+      process_cycle();
+      ->cycle_done;
+    end
+  end
+
+  task automatic step();
+    @(cycle_done);
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles)
+      step();
+  endtask
+
+  // ========================================================================
+  // Phase of the block
+  // ========================================================================
+
+  // Outputs of the cycles in which the port registers may still hold
+  // pre-reset values are not judged.
+  function automatic bit in_reset_window();
+    return reset_fall >= 0 && (ready_cycle < 0 || cyc < ready_cycle);
+  endfunction
+
+  function automatic bit block_ready();
+    return judging && !in_reset_window();
+  endfunction
+
+  // ========================================================================
+  // Scoreboard
+  // ========================================================================
+
+  function automatic string uop_text(logic [127:0] word);
+    return $sformatf("tag %02x ver %0d idx %0d/%0d last %0d ill %0d str %0d ff %0d insn %08x scalar %016x hi %03x",
+                     word[108:101], word[100:96], word[111:109], word[114:112], word[115], word[116],
+                     word[117], word[118], word[95:64], word[63:0], word[127:119]);
+  endfunction
+
+  function automatic bit flush_served(int flush_id);
+    return model.marker_seen[flush_id];
+  endfunction
+
+  function automatic bit drain_blocks(Insn insn);
+    foreach (drain_boundary[i])
+      if (insn.id >= drain_boundary[i])
+        return 1;
+    return 0;
+  endfunction
+
+  // Matches one delivered micro-op against the program; returns its instruction or null
+  function automatic Insn match_uop(logic [127:0] word, output int index);
+    Insn insn;
+    index = -1;
+    forever begin
+      while (expect_insn < model.prog.size() &&
+             (model.prog[expect_insn].dead || expect_index >= model.prog[expect_insn].count)) begin
+        expect_insn++;
+        expect_index = 0;
+      end
+      if (expect_insn >= model.prog.size()) begin
+        fail($sformatf("micro-op with nothing outstanding: %s", uop_text(word)));
+        return null;
+      end
+      insn = model.prog[expect_insn];
+      if (insn.flushed) begin
+        if (flush_served(insn.flush_id)) begin
+          insn.dead = 1;
+          continue;
+        end
+        if (word === insn.uop(expect_index)) begin
+          index = expect_index;
+          expect_index++;
+          return insn;
+        end
+        for (int i = expect_insn; i < model.prog.size() && model.prog[i].flushed; i++)
+          model.prog[i].dead = 1;
+        continue;
+      end
+      if (word !== insn.uop(expect_index)) begin
+        fail($sformatf("micro-op mismatch\n  got      %s\n  expected %s", uop_text(word),
+                       uop_text(insn.uop(expect_index))));
+        index = expect_index;
+        expect_index++;
+        return insn;
+      end
+      index = expect_index;
+      expect_index++;
+      return insn;
+    end
+  endfunction
+
+  // A version number shows up again only after its previous holder was freed
+  function automatic void anchor(Ver target);
+    if (target.anchor_cycle >= 0)
+      return;
+    target.anchor_cycle = cyc;
+    if (target.prior_in_slot != null && target.prior_in_slot.live)
+      fail($sformatf("version %0d reallocated while its previous holder is live", target.slot));
+  endfunction
+
+  function automatic void receive_uop(logic [127:0] word);
+    Insn     insn;
+    int      index;
+    SeqEntry entry;
+    insn = match_uop(word, index);
+    entry = new();
+    entry.insn        = insn;
+    entry.index       = index;
+    entry.arrive      = cyc;
+    entry.extra       = (free_delay_max > 0) ? rnd(0, free_delay_max) : 0;
+    entry.read_id     = -1;
+    entry.lsu_read_id = -1;
+    uop_position++;
+    if (insn != null) begin
+      insn.delivered++;
+      if (insn.first_uop_cycle < 0)
+        insn.first_uop_cycle = cyc;
+      insn.last_uop_cycle = cyc;
+      if (!insn.flushed)
+        anchor(insn.carried);
+      if (!insn.flushed && drain_blocks(insn))
+        fail($sformatf("micro-op of tag %02x, behind a drain, left before csr_drained", insn.tag));
+      // The sequencer reads each new version before it frees the slot
+      if (!insn.flushed && insn.carried.slot != seq_last_version)
+        seq_last_read = queue_read(seq_queue, insn.carried, 1);
+      if (!insn.flushed) begin
+        seq_last_version = insn.carried.slot;
+        entry.read_id    = seq_last_read;
+      end
+      if (!insn.flushed && insn.is_memory() && insn.kind != K_ILLEGAL) begin
+        if (insn.carried.slot != lsu_last_version)
+          lsu_last_read = queue_read(lsu_queue, insn.carried, 1);
+        lsu_last_version  = insn.carried.slot;
+        entry.lsu_read_id = lsu_last_read;
+      end
+      if (insn.kind == K_FF && index == 0)
+        schedule_ff_report(insn);
+    end else begin
+      entry.squashed = 1;
+    end
+    seq_buffer.push_back(entry);
+  endfunction
+
+  // Flush marker: squash by tag, and check that the tag kills exactly the flushed micro-ops
+  function automatic void receive_marker(logic [7:0] tag);
+    bit served;
+    served = 0;
+    for (int k = 0; k < model.flushes; k++) begin
+      // A marker two cycles after a flush covers it only if its tag kills as much
+      if (!model.marker_seen[k] &&
+          (model.flush_cycle[k] <= cyc - 3 ||
+           (model.flush_cycle[k] == cyc - 2 &&
+            (model.flush_tag[k] == tag || younger(model.flush_tag[k], tag))))) begin
+        model.marker_seen[k] = 1;
+        served = 1;
+      end
+    end
+    if (!served) begin
+      bit recent;
+      recent = 0;
+      for (int k = 0; k < model.flushes; k++)
+        if (model.flush_cycle[k] >= cyc - 3 && model.flush_cycle[k] <= cyc - 2)
+          recent = 1;
+      if (!recent)
+        fail($sformatf("flush marker (tag %02x) with no flush two or three cycles before", tag));
+    end
+    marker_cycles.push_back(cyc);
+    foreach (model.prog[i])
+      if (model.prog[i].flushed && model.marker_seen[model.prog[i].flush_id])
+        model.prog[i].dead = 1;
+    foreach (seq_buffer[i]) begin
+      SeqEntry entry;
+      bit      kill;
+      entry = seq_buffer[i];
+      if (entry.squashed || entry.insn == null)
+        continue;
+      kill = younger(entry.insn.tag, tag);
+      if (!entry.insn.flushed && kill)
+        fail($sformatf("flush marker tag %02x squashes live micro-op of tag %02x", tag, entry.insn.tag));
+      if (entry.insn.flushed && model.marker_seen[entry.insn.flush_id] && !kill)
+        fail($sformatf("flush marker tag %02x leaves flushed micro-op of tag %02x", tag, entry.insn.tag));
+      if (kill)
+        entry.squashed = 1;
+    end
+    seq_last_version = -1;
+    lsu_last_version = -1;
+  endfunction
+
+  function automatic void receive_csr();
+    Insn insn;
+    forever begin
+      while (csr_ptr < model.prog.size() && !model.prog[csr_ptr].needs_report())
+        csr_ptr++;
+      if (csr_ptr >= model.prog.size()) begin
+        fail($sformatf("csr_ report with nothing outstanding: tag %02x vl %0d vtype %03x", csr_tag, csr_vl, csr_vtype));
+        return;
+      end
+      insn = model.prog[csr_ptr];
+      if (insn.flushed && cyc >= insn.flush_cycle + 2) begin
+        csr_ptr++;
+        continue;
+      end
+      if (insn.flushed && !(csr_tag == insn.tag && csr_vtype == insn.made.vtype)) begin
+        csr_ptr++;
+        continue;
+      end
+      break;
+    end
+    csr_ptr++;
+    if (insn.kind == K_FF && !(insn.made.report_applied && insn.made.report_cycle < cyc)) begin
+      fail($sformatf("csr_ report of fault-only-first load tag %02x before its final vl", insn.tag));
+    end else if (csr_tag !== insn.tag || csr_vtype !== insn.made.vtype || int'(csr_vl) != insn.made.vl()) begin
+      fail($sformatf("csr_ report: got tag %02x vl %0d vtype %03x, expected tag %02x vl %0d vtype %03x",
+                     csr_tag, csr_vl, csr_vtype, insn.tag, insn.made.vl(), insn.made.vtype));
+    end
+    if (!insn.flushed && drain_blocks(insn))
+      fail($sformatf("csr_ report of tag %02x, behind a drain, before csr_drained", insn.tag));
+    insn.reported     = 1;
+    insn.report_cycle = cyc;
+    if (!insn.flushed)
+      anchor(insn.made);
+  endfunction
+
+  function automatic void receive_drained();
+    int boundary;
+    if (drain_boundary.size() == 0) begin
+      fail("csr_drained without a drain request");
+      return;
+    end
+    boundary = drain_boundary.pop_front();
+    for (int i = 0; i < boundary && i < model.prog.size(); i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (insn.flushed)
+        continue;
+      if (insn.delivered != insn.count || (insn.count > 0 && insn.last_uop_cycle >= cyc))
+        fail($sformatf("csr_drained before tag %02x was delivered (%0d of %0d)", insn.tag, insn.delivered, insn.count));
+      if (insn.needs_report() && !(insn.reported && insn.report_cycle < cyc))
+        fail($sformatf("csr_drained before the report of tag %02x", insn.tag));
+    end
+  endfunction
+
+  // ========================================================================
+  // Configuration reads
+  // ========================================================================
+
+  function automatic int queue_read(ref ReadRequest queue[$], input Ver target, input bit anchored);
+    ReadRequest request;
+    request = new();
+    request.id       = read_serial++;
+    request.version  = target.slot;
+    request.target   = target;
+    request.anchored = anchored;
+    queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic bit read_finished(int id);
+    if (id < 0)
+      return 1;
+    return read_done_cycle.exists(id) && read_done_cycle[id] < cyc;
+  endfunction
+
+  // Compares a response with one version; returns an empty string when it fits
+  function automatic string version_mismatch(Ver target, bit pending, logic [8:0] vtype, logic [8:0] vl,
+                                             int request_cycle);
+    int options[$];
+    if (vtype !== target.vtype)
+      return $sformatf("vtype %03x, expected %03x", vtype, target.vtype);
+    if (pending) begin
+      if (!target.ff)
+        return "pending flag on a version that is never pending";
+      if (target.nonpending_request >= 0 && target.nonpending_request < request_cycle)
+        return "pending again after a read showed the final vl";
+      target.provisional_options(options);
+      foreach (options[i])
+        if (int'(vl) == options[i])
+          return "";
+      return $sformatf("pending vl %0d, expected provisional %0d", vl, options.size() ? options[0] : -1);
+    end
+    if (target.ff && target.flushed && target.flush_cycle_report >= 0 && int'(vl) == target.flush_cycle_report)
+      return "";
+    if (target.ff) begin
+      if (!(target.report_applied && target.report_cycle <= request_cycle))
+        return "final vl shown before the load-store unit reported it";
+      if (int'(vl) != target.final_vl)
+        return $sformatf("vl %0d, expected final %0d", vl, target.final_vl);
+      if (target.nonpending_request < 0)
+        target.nonpending_request = request_cycle;
+      return "";
+    end
+    if (int'(vl) != target.vl())
+      return $sformatf("vl %0d, expected %0d", vl, target.vl());
+    return "";
+  endfunction
+
+  function automatic void check_response(string port, ReadRequest request, bit pending, logic [8:0] vtype,
+                                         logic [8:0] vl, ref ReadRequest queue[$]);
+    Ver    target;
+    Ver    candidate;
+    string problem;
+    int    request_cycle;
+    request_cycle = cyc - 3;
+    target = request.target;
+    if (request.garbage)
+      return;
+    // A version freed since the request is dropped by its requester
+    if (target == null || !target.live || target.flushed) begin
+      read_done_cycle[request.id] = cyc;
+      return;
+    end
+    if (request.anchored || (target.anchor_cycle >= 0 && target.anchor_cycle <= request_cycle)) begin
+      problem = version_mismatch(target, pending, vtype, vl, request_cycle);
+      if (problem != "")
+        fail($sformatf("%s_ read of version %0d: %s", port, target.slot, problem));
+    end else begin
+      // Not yet known to be written: the word of this or an earlier holder of the slot
+      candidate = target;
+      problem   = "no holder of the slot matches";
+      while (candidate != null) begin
+        if (version_mismatch(candidate, pending, vtype, vl, request_cycle) == "") begin
+          problem = "";
+          break;
+        end
+        if (candidate.anchor_cycle >= 0)
+          break;
+        // Not written since reset: the macro holds anything
+        if (candidate.prior_in_slot == null) begin
+          problem = "";
+          break;
+        end
+        candidate = candidate.prior_in_slot;
+      end
+      if (problem != "")
+        fail($sformatf("%s_ read of version %0d: got vtype %03x vl %0d pending %0d, expected vtype %03x vl %0d",
+                       port, target.slot, vtype, vl, pending, target.vtype, target.vl()));
+    end
+    if (pending && request.anchored) begin
+      ReadRequest again;
+      again = new();
+      again.id       = request.id;
+      again.version  = request.version;
+      again.target   = request.target;
+      again.anchored = 1;
+      queue.push_back(again);
+    end else begin
+      read_done_cycle[request.id] = cyc;
+    end
+  endfunction
+
+  // Response timing: a request sampled in t is answered in t + 3
+  function automatic void judge_responses(string port, bit rsp_valid, bit pending, logic [8:0] vtype, logic [8:0] vl,
+                                          ref ReadRequest issued[HIST], ref ReadRequest queue[$]);
+    ReadRequest request;
+    int         request_cycle;
+    request_cycle = cyc - 3;
+    request = issued[request_cycle % HIST];
+    issued[request_cycle % HIST] = null;
+    if (reset_fall >= 0 && cyc >= reset_fall && cyc <= reset_fall + 1)
+      return;
+    if (reset_fall >= 0 && cyc >= reset_fall + 2 && (ready_cycle < 0 || request_cycle <= ready_cycle + 1)) begin
+      if (rsp_valid)
+        fail($sformatf("%s_rsp_valid for a request in reset or within two cycles after it", port));
+      return;
+    end
+    if (request == null) begin
+      if (rsp_valid)
+        fail($sformatf("%s_rsp_valid without a request three cycles earlier", port));
+      return;
+    end
+    if (!rsp_valid) begin
+      fail($sformatf("no %s_ response three cycles after the request for version %0d", port, request.version));
+      if (!request.garbage)
+        queue.push_back(request);
+      return;
+    end
+    check_response(port, request, pending, vtype, vl, queue);
+  endfunction
+
+  // ========================================================================
+  // Load-store unit
+  // ========================================================================
+
+  function automatic void schedule_ff_report(Insn insn);
+    report_t report;
+    int      provisional;
+    provisional = insn.carried.vl();
+    if (bogus_report_pct > 0 && chance(bogus_report_pct)) begin
+      report.due     = cyc + 1;
+      report.version = insn.carried.slot[4:0] + 5'd1;
+      report.tag     = insn.tag;
+      report.value   = 0;
+      report_queue.push_back(report);
+      report.version = insn.carried.slot[4:0];
+      report.tag     = insn.tag + 8'd1;
+      report_queue.push_back(report);
+    end
+    report.due     = cyc + 1 + rnd(0, report_delay_max);
+    report.version = insn.carried.slot[4:0];
+    report.tag     = insn.tag;
+    if (provisional == 0 || chance(20))
+      report.value = provisional;
+    else
+      report.value = rnd(0, provisional - 1);
+    report_queue.push_back(report);
+  endfunction
+
+  // ========================================================================
+  // Per-cycle processing
+  // ========================================================================
+
+  // Protocol checks in a reset window report once per window
+  bit reset_reported[5];
+
+  function automatic void reset_check(int kind, bit condition, string message);
+    if (!condition && !reset_reported[kind]) begin
+      reset_reported[kind] = 1;
+      fail($sformatf("%s (reset in cycle %0d)", message, reset_fall));
+    end
+  endfunction
+
+  task automatic process_cycle();
+    int valid_count;
+
+    // Reset edges, as driven in this cycle
+    if (!rst_n && last_rst_n) begin
+      reset_fall  = cyc;
+      ready_cycle = -1;
+      for (int i = 0; i < 5; i++)
+        reset_reported[i] = 0;
+    end
+    if (rst_n && !last_rst_n)
+      reset_rise = cyc;
+    last_rst_n = rst_n;
+    if (reset_fall >= 0 && cyc == reset_fall + 2)
+      judging = 1;
+    if (trace && (in_reset_window() || cyc <= ready_cycle + 6))
+      $display("%0d: rst_n %0d disp_ready %0d uop_reset %0d lsu_reset %0d uop_valid %b seq_rsp %0d lsu_rsp %0d",
+               cyc, rst_n, disp_ready, uop_reset, lsu_reset, uop_valid, seq_rsp_valid, lsu_rsp_valid);
+
+    // Block state after the reset fall
+    if (judging && in_reset_window() && cyc >= reset_fall + 2) begin
+      if (rst_n && cyc >= reset_rise + 2 && disp_ready === 1'b1) begin
+        ready_cycle = cyc;
+        on_ready();
+      end else begin
+        reset_check(0, disp_ready === 1'b0, "disp_ready high while the block is in reset");
+        reset_check(1, uop_reset === 1'b1, "uop_reset low while the block is in reset");
+        reset_check(2, lsu_reset === 1'b1, "lsu_reset low while the block is in reset");
+        reset_check(3, uop_valid === 4'd0 && uop_flush === 1'b0, "micro-op or marker while the block is in reset");
+        reset_check(4, csr_valid === 1'b0 && csr_drained === 1'b0, "csr_ report while the block is in reset");
+        if (rst_n && cyc > reset_rise + 64)
+          fail("disp_ready does not rise within 64 cycles of the reset end");
+      end
+    end
+    if (reset_fall >= 0 && cyc == reset_fall + 1)
+      on_reset();
+
+    if (!block_ready()) begin
+      garbage_inputs();
+      return;
+    end
+
+    // Reset indications and handshake checks
+    expect_true(uop_reset === 1'b0 && lsu_reset === 1'b0, "reset indication high while the block is ready");
+    expect_true(!$isunknown(disp_ready), "disp_ready unknown");
+    if (cyc == ready_cycle)
+      expect_true(disp_ready === 1'b1, "disp_ready low at the ready point");
+
+    // Transfers of this cycle
+    if (disp_ready === 1'b1 && slot_count > 0)
+      transfer_slots();
+
+    // Retire, then flush
+    if (rob_retire_valid)
+      model.retire(rob_retire_tag, cyc);
+    if (rob_flush_valid) begin
+      void'(model.flush(rob_flush_tag, cyc));
+      core_after_flush(rob_flush_tag);
+    end
+
+    // Load-store unit report on the port this cycle
+    if (lsu_vl_valid && !(ready_cycle >= 0 && cyc <= ready_cycle + 1))
+      void'(model.lsu_report(lsu_vl_version, lsu_vl_tag, lsu_vl_value, cyc));
+
+    // Micro-op port
+    expect_true(!$isunknown(uop_valid) && !$isunknown(uop_flush), "uop_valid or uop_flush unknown");
+    case (uop_valid)
+      4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111: ;
+      default: fail($sformatf("uop_valid %b not filled from slot 0", uop_valid));
+    endcase
+    valid_count = $countones(uop_valid);
+    if (trace && uop_flush === 1'b1)
+      $display("%0d: marker tag %02x", cyc, uop_flush_tag);
+    if (trace && rob_flush_valid)
+      $display("%0d: flush tag %02x", cyc, rob_flush_tag);
+    if (trace && rob_retire_valid)
+      $display("%0d: retire tag %02x", cyc, rob_retire_tag);
+    if (trace && csr_valid)
+      $display("%0d: csr tag %02x vl %0d vtype %03x", cyc, csr_tag, csr_vl, csr_vtype);
+    if (trace && lsu_vl_valid)
+      $display("%0d: lsu_vl version %0d tag %02x value %0d", cyc, lsu_vl_version, lsu_vl_tag, lsu_vl_value);
+    if (trace && seq_req_valid)
+      $display("%0d: seq_req version %0d", cyc, seq_req_version);
+    if (trace && seq_rsp_valid)
+      $display("%0d: seq_rsp pending %0d vtype %03x vl %0d", cyc, seq_rsp_pending, seq_rsp_vtype, seq_rsp_vl);
+    if (trace && uop_credit != 0)
+      $display("%0d: credit %0d", cyc, uop_credit);
+    for (int i = 0; i < 4; i++)
+      if (trace && uop_valid[i])
+        $display("%0d: uop %s", cyc, uop_text(uop_data[128*i +: 128]));
+    if (uop_flush === 1'b1) begin
+      expect_true(uop_valid === 4'd0, "uop_valid high in the marker cycle");
+      receive_marker(uop_flush_tag);
+    end
+    for (int i = 0; i < 4; i++)
+      if (uop_valid[i])
+        receive_uop(uop_data[128*i +: 128]);
+    for (int k = 0; k < model.flushes; k++)
+      if (model.flush_cycle[k] == cyc - 3 && !model.marker_seen[k])
+        fail($sformatf("no flush marker by cycle F+3 for the flush of tag %02x in cycle %0d",
+                       model.flush_tag[k], model.flush_cycle[k]));
+    delivered_total += valid_count;
+    uops_total      += valid_count;
+    delivered_at[cyc] = delivered_total;
+    if (returned_at.exists(cyc - 6) && delivered_total > CREDITS + returned_at[cyc - 6])
+      fail($sformatf("micro-op without a credit: %0d delivered, %0d credits returned by cycle %0d",
+                     delivered_total, returned_at[cyc - 6], cyc - 6));
+    if (!returned_at.exists(cyc - 6) && delivered_total > CREDITS)
+      fail($sformatf("micro-op without a credit: %0d delivered with no credit returned", delivered_total));
+    if (valid_count > 0 || (disp_ready && slot_count > 0))
+      last_progress = cyc;
+    if (credit_probe_cycle >= 0 && valid_count > 0 && probe_arrival < 0) begin
+      probe_arrival  = cyc;
+      probe_position = uop_position - valid_count;
+    end
+
+    // CSR port
+    if (csr_valid === 1'b1) begin
+      receive_csr();
+      last_progress = cyc;
+    end
+    if (csr_drained === 1'b1)
+      receive_drained();
+
+    // Read ports
+    judge_responses("seq", seq_rsp_valid, seq_rsp_pending, seq_rsp_vtype, seq_rsp_vl, seq_issued, seq_queue);
+    judge_responses("lsu", lsu_rsp_valid, lsu_rsp_pending, lsu_rsp_vtype, lsu_rsp_vl, lsu_issued, lsu_queue);
+
+    model.update_free(cyc);
+
+    // Inputs for the next cycle
+    clear_next();
+    sequencer_next();
+    lsu_next();
+    core_next();
+  endtask
+
+  // ========================================================================
+  // Reset handling in the models
+  // ========================================================================
+
+  function automatic void on_reset();
+    model.reset(cyc);
+    seq_buffer.delete();
+    seq_queue.delete();
+    lsu_queue.delete();
+    report_queue.delete();
+    for (int i = 0; i < HIST; i++) begin
+      seq_issued[i] = null;
+      lsu_issued[i] = null;
+    end
+    expect_insn      = 0;
+    expect_index     = 0;
+    csr_ptr          = 0;
+    drain_boundary.delete();
+    seq_last_version = -1;
+    lsu_last_version = -1;
+    // The core takes the reset as a flush; held slots keep their tags
+    if (slot_count == 0)
+      next_tag = retire_tag + 8'd1;
+  endfunction
+
+  function automatic void on_ready();
+    delivered_total = 0;
+    returned_total  = 0;
+    returned_at.delete();
+    delivered_at.delete();
+    returned_at[cyc] = 0;
+    returned_at[cyc - 1] = 0;
+    for (int i = 2; i <= 6; i++)
+      returned_at[cyc - i] = 0;
+    model.slots[0].anchor_cycle = cyc;
+    uop_position = 0;
+    last_progress = cyc;
+  endfunction
+
+  // Inputs while the block is in reset: the core keeps its slots, and in the
+  // reset test every other input is driven at random.
+  function automatic void garbage_inputs();
+    logic [1:0] valid;
+    valid = 2'b00;
+    for (int i = 0; i < slot_count; i++)
+      valid[i] = 1'b1;
+    nx_disp_valid   = valid;
+    nx_credit       = 0;
+    nx_seq_valid    = 0;
+    nx_lsu_valid    = 0;
+    nx_vl_valid     = 0;
+    nx_flush_valid  = 0;
+    nx_retire_valid = 0;
+    if (garbage) begin
+      nx_credit      = 3'(rnd(0, 4));
+      nx_seq_valid   = chance(70);
+      nx_seq_version = 5'(rnd(0, 31));
+      nx_lsu_valid   = chance(70);
+      nx_lsu_version = 5'(rnd(0, 31));
+      nx_vl_valid    = chance(50);
+      nx_vl_version  = 5'(rnd(0, 31));
+      nx_vl_tag      = 8'(rnd(0, 255));
+      nx_vl_value    = 9'(rnd(0, 256));
+      mark_garbage();
+    end
+  endfunction
+
+  function automatic void mark_garbage();
+    ReadRequest request;
+    if (nx_seq_valid) begin
+      request = new();
+      request.garbage = 1;
+      request.version = nx_seq_version;
+      seq_issued[(cyc + 1) % HIST] = request;
+    end else begin
+      seq_issued[(cyc + 1) % HIST] = null;
+    end
+    if (nx_lsu_valid) begin
+      request = new();
+      request.garbage = 1;
+      request.version = nx_lsu_version;
+      lsu_issued[(cyc + 1) % HIST] = request;
+    end else begin
+      lsu_issued[(cyc + 1) % HIST] = null;
+    end
+  endfunction
+
+  // ========================================================================
+  // Lane sequencer
+  // ========================================================================
+
+  function automatic void sequencer_next();
+    int         freed;
+    ReadRequest request;
+
+    // Free slots in delivery order and return their credits from a register
+    freed = 0;
+    if (!seq_hold && !credit_manual && !(free_skip_pct > 0 && chance(free_skip_pct))) begin
+      while (freed < 4 && seq_buffer.size() > 0) begin
+        SeqEntry entry;
+        entry = seq_buffer[0];
+        if (cyc < entry.arrive + 1)
+          break;
+        if (!entry.squashed) begin
+          if (cyc < entry.arrive + 1 + entry.extra)
+            break;
+          if (!read_finished(entry.read_id) || !read_finished(entry.lsu_read_id))
+            break;
+        end
+        void'(seq_buffer.pop_front());
+        if (entry.insn != null)
+          entry.insn.credited++;
+        freed++;
+      end
+    end
+    if (credit_manual) begin
+      freed = 0;
+      while (freed < manual_credit && seq_buffer.size() > 0) begin
+        SeqEntry entry;
+        entry = seq_buffer.pop_front();
+        if (entry.insn != null)
+          entry.insn.credited++;
+        freed++;
+      end
+      manual_credit = 0;
+    end
+    if (garbage && ready_cycle >= 0 && cyc + 1 <= ready_cycle + 1)
+      freed = rnd(0, 4);
+    nx_credit = 3'(freed);
+    returned_total += freed;
+    returned_at[cyc + 1] = returned_total;
+    if (garbage && ready_cycle >= 0 && cyc + 1 <= ready_cycle + 1) begin
+      returned_total -= freed;
+      returned_at[cyc + 1] = returned_total;
+    end
+
+    // One configuration read per cycle
+    request = null;
+    if (garbage && ready_cycle >= 0 && cyc + 1 <= ready_cycle + 1) begin
+      nx_seq_valid   = chance(70);
+      nx_seq_version = 5'(rnd(0, 31));
+      if (nx_seq_valid) begin
+        request = new();
+        request.garbage = 1;
+      end
+    end else if (probe_after_reset && ready_cycle >= 0 && cyc + 1 == ready_cycle + 2) begin
+      request = new();
+      request.id       = read_serial++;
+      request.target   = model.slots[0];
+      request.version  = 0;
+      request.anchored = 1;
+    end else if (seq_queue.size() > 0) begin
+      request = seq_queue.pop_front();
+    end else if (extra_read_pct > 0 && chance(extra_read_pct)) begin
+      request = extra_read();
+    end
+    if (request != null && !request.garbage) begin
+      nx_seq_valid   = 1;
+      nx_seq_version = 5'(request.version);
+    end
+    seq_issued[(cyc + 1) % HIST] = request;
+  endfunction
+
+  // A read of a random live version, newest ones preferred
+  function automatic ReadRequest extra_read();
+    ReadRequest request;
+    int         pick;
+    request = new();
+    request.id = read_serial++;
+    if (chance(50))
+      pick = model.live_versions.size() - 1;
+    else
+      pick = rnd(0, model.live_versions.size() - 1);
+    request.target   = model.live_versions[pick];
+    request.version  = request.target.slot;
+    request.anchored = 0;
+    return request;
+  endfunction
+
+  function automatic void lsu_next();
+    ReadRequest request;
+    request = null;
+    if (garbage && ready_cycle >= 0 && cyc + 1 <= ready_cycle + 1) begin
+      nx_lsu_valid   = chance(70);
+      nx_lsu_version = 5'(rnd(0, 31));
+      if (nx_lsu_valid) begin
+        request = new();
+        request.garbage = 1;
+      end
+      nx_vl_valid   = chance(50);
+      nx_vl_version = 5'(rnd(0, 31));
+      nx_vl_tag     = 8'(rnd(0, 255));
+      nx_vl_value   = 9'(rnd(0, 256));
+    end else begin
+      if (probe_after_reset && ready_cycle >= 0 && cyc + 1 == ready_cycle + 2) begin
+        request = new();
+        request.id       = read_serial++;
+        request.target   = model.slots[0];
+        request.version  = 0;
+        request.anchored = 1;
+      end else if (lsu_queue.size() > 0)
+        request = lsu_queue.pop_front();
+      else if (extra_read_pct > 0 && chance(extra_read_pct))
+        request = extra_read();
+      if (request != null) begin
+        nx_lsu_valid   = 1;
+        nx_lsu_version = 5'(request.version);
+      end
+      if (report_queue.size() > 0 && report_queue[0].due <= cyc + 1) begin
+        report_t report;
+        report = report_queue.pop_front();
+        nx_vl_valid   = 1;
+        nx_vl_version = report.version;
+        nx_vl_tag     = report.tag;
+        nx_vl_value   = 9'(report.value);
+      end
+    end
+    lsu_issued[(cyc + 1) % HIST] = request;
+  endfunction
+
+  // ========================================================================
+  // Scalar core
+  // ========================================================================
+
+  // Oldest tag that the reorder buffer or the sequencer still holds
+  function automatic logic [7:0] window_base();
+    logic [7:0] base;
+    base = retire_tag + 8'd1;
+    foreach (seq_buffer[i]) begin
+      if (!seq_buffer[i].squashed && seq_buffer[i].insn != null) begin
+        if (8'(base - seq_buffer[i].insn.tag) < 8'd128 && seq_buffer[i].insn.tag != base)
+          base = seq_buffer[i].insn.tag;
+        break;
+      end
+    end
+    return base;
+  endfunction
+
+  function automatic void transfer_slots();
+    for (int i = 0; i < slot_count; i++) begin
+      if (slot_item[i].packet) begin
+        model.packet(slot_item[i].enc);
+        packets_total++;
+        if (slot_item[i].enc[1:0] == 2'd2 && slot_item[i].enc[8])
+          drain_boundary.push_back(model.prog.size());
+      end else begin
+        Insn insn;
+        insn = model.dispatch(slot_item[i].enc, slot_item[i].rs1, slot_item[i].rs2, slot_tag[i], cyc);
+        if (trace)
+          $display("%0d: dispatch tag %02x insn %08x kind %0d count %0d carries %0d makes %0d", cyc, insn.tag, insn.enc,
+                   insn.kind, insn.count, insn.carried.slot, insn.made != null ? insn.made.slot : -1);
+        transfers_total++;
+      end
+    end
+    slot_count = 0;
+  endfunction
+
+  function automatic void core_after_flush(logic [7:0] tag);
+    if (slot_count == 0)
+      next_tag = tag + 8'd1;
+  endfunction
+
+  // Youngest instruction that can retire: delivered, reported and old enough
+  function automatic void pick_retire();
+    Insn candidate;
+    candidate = null;
+    for (int i = model.retire_ptr; i < model.prog.size(); i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (insn.flushed || insn.retired)
+        continue;
+      if (insn.delivered < insn.count || (insn.needs_report() && !insn.reported))
+        break;
+      if (cyc - insn.cycle < retire_lag)
+        break;
+      if (insn.count > 0 && cyc - insn.last_uop_cycle < retire_lag)
+        break;
+      candidate = insn;
+    end
+    if (candidate != null) begin
+      nx_retire_valid = 1;
+      nx_retire_tag   = candidate.tag;
+      retire_tag      = candidate.tag;
+    end
+  endfunction
+
+  function automatic void core_next();
+    logic [7:0] tag;
+
+    if (retire_request) begin
+      nx_retire_valid = 1;
+      nx_retire_tag   = retire_request_tag;
+      retire_tag      = retire_request_tag;
+      retire_request  = 0;
+    end else if (auto_retire && !flush_request) begin
+      pick_retire();
+    end
+    if (flush_request) begin
+      nx_flush_valid = 1;
+      nx_flush_tag   = flush_request_tag;
+      flush_request  = 0;
+    end
+
+    // Fill empty slots; held slots stay unchanged
+    if (slot_count == 0 && !core_hold && !(bubble_pct > 0 && chance(bubble_pct))) begin
+      while (slot_count < core_width && program_queue.size() > 0) begin
+        item_t item;
+        item = program_queue[0];
+        if (!item.packet) begin
+          tag = next_tag + 8'(item.gap);
+          if (8'(tag - window_base()) >= 8'd128 || 8'(tag - (retire_tag + 8'd1)) >= 8'd128)
+            break;
+          next_tag = tag + 8'd1;
+          slot_tag[slot_count] = tag;
+        end else begin
+          slot_tag[slot_count] = 8'(rnd(0, 255));
+        end
+        slot_item[slot_count] = item;
+        void'(program_queue.pop_front());
+        slot_count++;
+      end
+    end
+    for (int i = 0; i < slot_count; i++) begin
+      nx_disp_valid[i]          = 1'b1;
+      nx_disp_config[i]         = slot_item[i].packet;
+      nx_disp_insn[32*i +: 32]  = slot_item[i].enc;
+      nx_disp_rs1[64*i +: 64]   = slot_item[i].rs1;
+      nx_disp_rs2[64*i +: 64]   = slot_item[i].rs2;
+      nx_disp_tag[8*i +: 8]     = slot_tag[i];
+    end
+  endfunction
+
+  // ========================================================================
+  // Test helpers
+  // ========================================================================
+
+  // Operands left at their defaults are random
+  function automatic void push(logic [31:0] enc, logic [63:0] rs1 = 64'd0, logic [63:0] rs2 = 64'd0,
+                               int given = 0);
+    item_t item;
+    item.packet = 0;
+    item.enc    = enc;
+    item.rs1    = given[0] ? rs1 : rnd64();
+    item.rs2    = given[1] ? rs2 : rnd64();
+    item.gap    = (tag_gap_max > 0) ? rnd(0, tag_gap_max) : 0;
+    program_queue.push_back(item);
+  endfunction
+
+  function automatic void push_packet(int register, int value);
+    item_t item;
+    item.packet = 1;
+    item.enc    = packet_word(register, value) | {$urandom() & 32'hFFFF_FC00, 6'd0, 2'd0} & 32'hFFFF_FC00;
+    item.rs1    = rnd64();
+    item.rs2    = rnd64();
+    item.gap    = 0;
+    program_queue.push_back(item);
+  endfunction
+
+  function automatic void push_vset(logic [2:0] sew, logic [2:0] lmul, int avl = 1000);
+    push(vsetvli(1, 2, {3'b000, vtypei(sew, lmul)}), 64'(avl), 64'd0, 1);
+  endfunction
+
+  // Arithmetic with random register numbers
+  function automatic void push_op(logic [5:0] f6, logic [2:0] f3);
+    push(opv(f6, f3, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+  endfunction
+
+  function automatic bit all_done();
+    if (program_queue.size() > 0 || slot_count > 0 || seq_buffer.size() > 0 || report_queue.size() > 0)
+      return 0;
+    if (seq_queue.size() > 0 || lsu_queue.size() > 0)
+      return 0;
+    for (int i = model.retire_ptr; i < model.prog.size(); i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (insn.flushed)
+        continue;
+      if (insn.delivered < insn.count || (insn.needs_report() && !insn.reported))
+        return 0;
+      if (auto_retire && !insn.retired)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_done(int limit = 4000, string what = "work");
+    int start;
+    start = cyc;
+    while (!all_done()) begin
+      step();
+      if (cyc - start > limit) begin
+        fail($sformatf("%s not finished within %0d cycles", what, limit));
+        report_outstanding();
+        return;
+      end
+    end
+    run(8);
+  endtask
+
+  function automatic void report_outstanding();
+    int shown;
+    shown = 0;
+    $display("  queue %0d, slots %0d, sequencer %0d, reads %0d/%0d, reports %0d",
+             program_queue.size(), slot_count, seq_buffer.size(), seq_queue.size(), lsu_queue.size(),
+             report_queue.size());
+    for (int i = 0; i < model.prog.size() && shown < 6; i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (insn.flushed || (insn.delivered == insn.count && (!insn.needs_report() || insn.reported)))
+        continue;
+      $display("  outstanding tag %02x insn %08x kind %0d: %0d of %0d micro-ops, reported %0d",
+               insn.tag, insn.enc, insn.kind, insn.delivered, insn.count, insn.reported);
+      shown++;
+    end
+  endfunction
+
+  // Counts over a window of whole cycles
+  int window_start;
+  int window_uops;
+  int window_insns;
+
+  task automatic window_open();
+    window_start = cyc;
+    window_uops  = uops_total;
+    window_insns = transfers_total;
+  endtask
+
+  function automatic real window_uop_rate();
+    return real'(uops_total - window_uops) / real'(cyc - window_start);
+  endfunction
+
+  function automatic real window_insn_rate();
+    return real'(transfers_total - window_insns) / real'(cyc - window_start);
+  endfunction
+
+  // Credits held in the block: with the sequencer empty and holding every
+  // new micro-op, exactly 48 leave.
+  task automatic audit_credits(string when);
+    int start_total;
+    wait_done(4000, $sformatf("work before the credit check (%s)", when));
+    run(12);
+    start_total = delivered_total;
+    seq_hold = 1;
+    push_vset(E32, M8);
+    for (int i = 0; i < 8; i++)
+      push_op(6'h00, IVV);
+    run(120);
+    if (delivered_total - start_total != CREDITS)
+      fail($sformatf("credit check %s: %0d micro-ops left against %0d credits", when,
+                     delivered_total - start_total, CREDITS));
+    else
+      $display("credit check %s: 48 micro-ops without a credit return", when);
+    seq_hold = 0;
+    wait_done(4000, "credit check drain");
+  endtask
+
+  // Random flush tag: a live instruction, the retire tag, or a tag in a gap
+  function automatic logic [7:0] random_flush_tag();
+    Insn candidates[$];
+    for (int i = model.retire_ptr; i < model.prog.size(); i++)
+      if (!model.prog[i].flushed && !model.prog[i].retired && younger(model.prog[i].tag, retire_tag))
+        candidates.push_back(model.prog[i]);
+    if (candidates.size() == 0 || chance(10))
+      return retire_tag;
+    return candidates[rnd(0, candidates.size() - 1)].tag;
+  endfunction
+
+  task automatic flush_at(logic [7:0] tag);
+    flush_request     = 1;
+    flush_request_tag = tag;
+  endtask
+
+  // ========================================================================
+  // Random instructions
+  // ========================================================================
+
+  function automatic logic [10:0] random_vtype(int illegal_pct);
+    logic [2:0] sew;
+    logic [2:0] lmul;
+    logic [10:0] value;
+    if (chance(illegal_pct)) begin
+      value = 11'($urandom());
+      return value;
+    end
+    do begin
+      sew  = 3'(rnd(0, 3));
+      lmul = 3'(rnd(0, 7));
+    end while (lmul == 3'b100 || int'(sew) - lmul_log(lmul) > 3);
+    return {3'b000, 1'(rnd(0, 1)), 1'(rnd(0, 1)), sew, lmul};
+  endfunction
+
+  function automatic void push_random_vset();
+    int form;
+    int rd;
+    int rs1;
+    form = rnd(0, 9);
+    rd   = chance(30) ? 0 : rnd(1, 31);
+    rs1  = chance(40) ? 0 : rnd(1, 31);
+    if (form < 6)
+      push(vsetvli(rd, rs1, random_vtype(8)), chance(50) ? 64'(rnd(0, 300)) : rnd64(), 64'd0, 1);
+    else if (form < 8)
+      push(vsetivli(rd, rnd(0, 31), random_vtype(8)[9:0]));
+    else if (form < 9)
+      push(vsetvl(rd, rs1, rnd(0, 31)), 64'(rnd(0, 300)), chance(90) ? 64'(random_vtype(0)) : rnd64(), 3);
+    else
+      push({7'(rnd(64, 95)), 25'($urandom())} & 32'hFFFF_FFFF | 32'h0000_7057, 64'(rnd(0, 300)), 64'd0, 1);
+  endfunction
+
+  function automatic void push_random_arith();
+    logic [2:0] f3;
+    logic [5:0] f6;
+    int         vs1;
+    int         vs2;
+    do
+      f3 = 3'(rnd(0, 7));
+    while (f3 == 3'b111);
+    f6  = 6'(rnd(0, 63));
+    vs1 = rnd(0, 31);
+    vs2 = rnd(0, 31);
+    if (chance(30))
+      vs1 = chance(50) ? rnd(0, 7) : rnd(16, 23);
+    if (chance(20))
+      vs2 = 0;
+    push({f6, 1'(rnd(0, 1)), 5'(vs2), 5'(vs1), f3, 5'(rnd(0, 31)), OP_V});
+  endfunction
+
+  function automatic void push_random_memory();
+    bit          store;
+    int          nf;
+    logic [1:0]  mop;
+    logic [4:0]  field;
+    logic [2:0]  width;
+    logic [31:0] enc;
+    store = chance(40);
+    nf    = chance(70) ? 0 : rnd(0, 7);
+    mop   = 2'(rnd(0, 3));
+    case (rnd(0, 9))
+      0, 1, 2, 3: field = 5'b00000;
+      4, 5:       field = 5'b01000;
+      6:          field = 5'b01011;
+      7, 8:       field = 5'b10000;
+      default:    field = 5'(rnd(0, 31));
+    endcase
+    if (mop != 2'b00)
+      field = 5'(rnd(0, 31));
+    width = chance(90) ? width_code(rnd(0, 3)) : 3'(rnd(0, 7));
+    enc = vmem(store, nf, mop, field, rnd(0, 31), width, rnd(0, 31));
+    if (chance(3))
+      enc[28] = 1'b1;
+    push(enc, rnd64(), rnd64(), 3);
+  endfunction
+
+  function automatic void push_random(int vset_pct);
+    int pick;
+    pick = rnd(0, 99);
+    if (pick < vset_pct)
+      push_random_vset();
+    else if (pick < vset_pct + 45)
+      push_random_arith();
+    else if (pick < vset_pct + 80)
+      push_random_memory();
+    else if (pick < vset_pct + 85)
+      push(vmem(0, 0, 2'b00, 5'b10000, rnd(0, 31), width_code(rnd(0, 3)), rnd(0, 31)));
+    else if (pick < vset_pct + 90)
+      push($urandom());
+    else
+      push_op(6'(rnd(0, 63)), IVV);
+  endfunction
+
+  // ========================================================================
+  // Tests
+  // ========================================================================
+
+  // Steady-state window of a stream already queued
+  task automatic measure_stream(string name, int warmup, int length, real uop_goal, real insn_goal);
+    real uop_rate;
+    real insn_rate;
+    run(warmup);
+    window_open();
+    run(length);
+    uop_rate  = window_uop_rate();
+    insn_rate = window_insn_rate();
+    $display("FIGURE %s_uops_per_cycle %0.3f", name, uop_rate);
+    $display("FIGURE %s_insn_per_cycle %0.3f", name, insn_rate);
+    if (uop_goal > 0.0 && uop_rate < uop_goal)
+      fail($sformatf("%s: %0.3f micro-ops per cycle, below %0.1f", name, uop_rate, uop_goal));
+    if (insn_goal > 0.0 && insn_rate < insn_goal)
+      fail($sformatf("%s: %0.3f instructions per cycle, below %0.1f", name, insn_rate, insn_goal));
+  endtask
+  // ========================================================================
+  // Tests
+  // ========================================================================
+
+  // Sustained LMUL=2 arithmetic at two instructions per cycle
+  task automatic test_workload();
+    real insn_rate;
+    real uop_rate;
+    push_vset(E32, M2);
+    for (int i = 0; i < 1400; i++)
+      push_op(6'h00, IVV);
+    run(60);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    window_open();
+    run(500);
+    insn_rate = window_insn_rate();
+    uop_rate  = window_uop_rate();
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE insn_per_cycle %0.3f", insn_rate);
+    $display("FIGURE uops_per_cycle %0.3f", uop_rate);
+    if (insn_rate < 2.0)
+      fail($sformatf("workload: %0.3f instructions per cycle, below 2.0", insn_rate));
+    if (uop_rate < 4.0)
+      fail($sformatf("workload: %0.3f micro-ops per cycle, below 4.0", uop_rate));
+    wait_done();
+  endtask
+
+  // LMUL=8 cracking and mixes against four micro-ops per cycle
+  task automatic test_crack();
+    push_vset(E32, M8);
+    for (int i = 0; i < 300; i++)
+      push_op(6'h00, IVV);
+    measure_stream("lmul8", 60, 400, 4.0, 0.5);
+    wait_done();
+
+    // LMUL=4 load followed by a one-micro-op mask instruction
+    push_vset(E32, M4);
+    for (int i = 0; i < 260; i++) begin
+      push(vmem(0, 0, 2'b00, 5'b00000, rnd(1, 31), width_code(2), rnd(0, 31)));
+      push(opv(6'h19, MVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+    end
+    measure_stream("load_mask", 50, 220, 4.0, 0.0);
+    wait_done();
+
+    // LMUL=8 arithmetic with mask instructions
+    push_vset(E32, M8);
+    for (int i = 0; i < 160; i++) begin
+      push_op(6'h00, IVV);
+      push(opv(6'h19, MVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+    end
+    measure_stream("lmul8_mask", 50, 250, 4.0, 0.0);
+    wait_done();
+
+    // memchr loop at e8, m4: a new version in every iteration
+    for (int i = 0; i < 160; i++) begin
+      push(vsetvli(5, 6, {3'b000, vtypei(E8, M4)}), 64'(rnd(100, 300)), 64'd0, 1);
+      push(vmem(0, 0, 2'b00, 5'b00000, rnd(1, 31), width_code(0), 8));
+      push(opv(6'h18, IVX, 0, 8, rnd(1, 31)));
+      push(opv(6'h10, MVV, rnd(1, 31), 0, 5'b10001));
+    end
+    measure_stream("memchr", 60, 250, 4.0, 0.0);
+    wait_done();
+  endtask
+
+  // Random mix with credit back-pressure
+  task automatic test_random();
+    int flush_gap;
+    free_delay_max   = 6;
+    free_skip_pct    = 20;
+    tag_gap_max      = 2;
+    bubble_pct       = 10;
+    report_delay_max = 10;
+    extra_read_pct   = 10;
+    retire_lag       = 3;
+    push_vset(E32, M1);
+    for (int i = 0; i < 8000; i++) begin
+      if (chance(1))
+        push_packet(rnd(0, 3), rnd(0, 3));
+      push_random(10);
+    end
+    flush_gap = 0;
+    while (program_queue.size() > 0) begin
+      step();
+      flush_gap++;
+      if (flush_gap > 20 && chance(2)) begin
+        flush_at(random_flush_tag());
+        flush_gap = 0;
+      end
+    end
+    push_packet(0, 0);
+    push_packet(1, 3);
+    wait_done(8000, "random mix");
+    free_skip_pct = 0;
+    free_delay_max = 0;
+    audit_credits("after the random mix");
+  endtask
+
+  // Configuration-dependent instruction behind a vset
+  function automatic void push_dependent();
+    case (rnd(0, 6))
+      0: push_op(6'h00, IVV);
+      1: push(opv(6'h31, MVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+      2: push(opv(6'h00, FVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+      3: push(opv(6'h12, MVV, rnd(0, 31), rnd(0, 31), 5'b00010));
+      4: push(opv(6'h0E, IVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+      5: push(vmem(0, rnd(0, 1), 2'b10, 5'(rnd(0, 31)), rnd(1, 31), width_code(rnd(0, 3)), rnd(0, 31)));
+      default: push(opv(6'h2C, IVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
+    endcase
+  endfunction
+
+  function automatic void push_vset_any();
+    case (rnd(0, 4))
+      0, 1: push(vsetvli(rnd(1, 31), rnd(1, 31), random_vtype(5)), 64'(rnd(0, 300)), 64'd0, 1);
+      2:    push(vsetivli(rnd(0, 31), rnd(0, 31), random_vtype(0)[9:0]));
+      3:    push(vsetvli(0, 0, random_vtype(0)));
+      default: push(vsetvl(rnd(1, 31), rnd(0, 31), rnd(1, 31)), 64'(rnd(0, 300)), 64'(random_vtype(5)), 3);
+    endcase
+  endfunction
+
+  // vset pairs, slot-1 forwarding, keep-vl forms and reads of the newest versions
+  task automatic test_vset();
+    extra_read_pct = 100;
+    push_vset(E32, M1);
+    for (int i = 0; i < 300; i++) begin
+      case (rnd(0, 2))
+        0: begin push_vset_any(); push_vset_any(); end
+        1: begin push_vset_any(); push_dependent(); end
+        default: begin push_dependent(); push_vset_any(); end
+      endcase
+    end
+    wait_done(4000, "vset pairs");
+
+    // (vset, vset, op, op) body at two instructions per cycle
+    extra_read_pct = 0;
+    for (int i = 0; i < 300; i++) begin
+      push(vsetvli(1, 2, {3'b000, vtypei(E32, M1)}), 64'(rnd(1, 8)), 64'd0, 1);
+      push(vsetvli(3, 4, {3'b000, vtypei(E16, MF2)}), 64'(rnd(1, 8)), 64'd0, 1);
+      push_op(6'h00, IVV);
+      push_op(6'h09, IVX);
+    end
+    measure_stream("vset_pairs", 60, 300, 0.0, 2.0);
+    wait_done(4000, "vset pair stream");
+
+    // Single-slot mode: the instruction behind a vset waits a cycle
+    push_packet(0, 1);
+    extra_read_pct = 50;
+    for (int i = 0; i < 200; i++) begin
+      push_vset_any();
+      push_dependent();
+    end
+    measure_stream("single_slot", 40, 150, 0.0, 0.0);
+    wait_done(4000, "single-slot mode");
+    push_packet(0, 0);
+    audit_credits("after the vset tests");
+  endtask
+
+  // Dequeue latency from every bank, one credit at a time
+  task automatic test_dequeue();
+    int worst[8];
+    int count[8];
+    int worst_all;
+    for (int b = 0; b < 8; b++) begin
+      worst[b] = -1;
+      count[b] = 0;
+    end
+    push_vset(E32, M1);
+    credit_manual = 1;
+    manual_credit = 0;
+    for (int i = 0; i < 150; i++)
+      push_op(6'h00, IVV);
+    run(200);
+    expect_true(delivered_total == CREDITS, $sformatf("%0d micro-ops left against 48 credits", delivered_total));
+    for (int probe = 0; probe < 40; probe++) begin
+      int bank;
+      int latency;
+      manual_credit      = 1;
+      probe_arrival      = -1;
+      credit_probe_cycle = cyc + 2;
+      step();
+      while (probe_arrival < 0 && cyc < credit_probe_cycle + 16)
+        step();
+      if (probe_arrival < 0) begin
+        fail($sformatf("no micro-op within 16 cycles of the credit in cycle %0d", credit_probe_cycle));
+        continue;
+      end
+      latency = probe_arrival - (credit_probe_cycle + 2);
+      bank    = probe_position % 8;
+      if (probe_arrival != credit_probe_cycle + 6)
+        fail($sformatf("credit in cycle %0d: micro-op at position %0d (bank %0d) on uop_ in cycle %0d, expected %0d",
+                       credit_probe_cycle, probe_position, bank, probe_arrival, credit_probe_cycle + 6));
+      if (latency > worst[bank])
+        worst[bank] = latency;
+      count[bank]++;
+      run(3);
+      expect_true(delivered_total == CREDITS + probe + 1, "more micro-ops than credits returned");
+      credit_probe_cycle = -1;
+    end
+    worst_all = 0;
+    for (int b = 0; b < 8; b++) begin
+      $display("bank %0d: %0d probes, dequeue latency %0d cycles", b, count[b], worst[b]);
+      if (count[b] == 0)
+        fail($sformatf("bank %0d was never measured", b));
+      if (worst[b] > 4)
+        fail($sformatf("bank %0d dequeue latency %0d cycles, above 4", b, worst[b]));
+      if (worst[b] > worst_all)
+        worst_all = worst[b];
+    end
+    $display("FIGURE dequeue_latency_max %0d", worst_all);
+    credit_manual = 0;
+    wait_done();
+  endtask
+
+  // Youngest live instruction dispatched at least some cycles ago
+  function automatic Insn live_insn(int min_age, int max_age);
+    Insn candidates[$];
+    for (int i = model.retire_ptr; i < model.prog.size(); i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (!insn.flushed && !insn.retired && younger(insn.tag, retire_tag) &&
+          cyc - insn.cycle >= min_age && cyc - insn.cycle <= max_age)
+        candidates.push_back(insn);
+    end
+    if (candidates.size() == 0)
+      return null;
+    return candidates[rnd(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic void push_mixed(int count);
+    for (int i = 0; i < count; i++) begin
+      if (chance(8))
+        push_vset_any();
+      else if (chance(20))
+        push_dependent();
+      else
+        push_op(6'h00, IVV);
+    end
+  endfunction
+
+  task automatic test_flush();
+    Insn target;
+    Insn survivor;
+    Insn victim;
+    int  start;
+
+    // Flush and retire in one cycle
+    auto_retire = 0;
+    for (int round = 0; round < 8; round++) begin
+      push_mixed(20);
+      run(rnd(10, 20));
+      survivor = live_insn(8, 60);
+      victim   = live_insn(0, 60);
+      if (survivor != null && victim != null && younger(victim.tag, survivor.tag)) begin
+        retire_request     = 1;
+        retire_request_tag = survivor.tag;
+        flush_at(survivor.tag);
+      end
+      step();
+      run(4);
+    end
+    program_queue.delete();
+    auto_retire = 1;
+    wait_done(4000, "flush and retire");
+
+    // Flush of an instruction that has left the queue, with the queue empty
+    auto_retire = 0;
+    tag_gap_max = 0;
+    push_op(6'h00, IVV);
+    wait_done(2000, "queue empty");
+    run(10);
+    victim = model.prog[model.prog.size() - 1];
+    flush_at(victim.tag - 8'd1);
+    run(6);
+    auto_retire = 1;
+    push_mixed(40);
+    wait_done(4000, "after the flush with the queue empty");
+    audit_credits("after the flush with the queue empty");
+
+    // The same with the queue nearly full behind a full sequencer
+    auto_retire = 0;
+    seq_hold    = 1;
+    push_vset(E32, M8);
+    push(opv(6'h00, IVV, 1, 2, 3));
+    for (int i = 0; i < 62; i++)
+      push_op(6'h00, IVV);
+    run(220);
+    victim = null;
+    for (int i = model.prog.size() - 1; i >= 0; i--)
+      if (model.prog[i].enc == opv(6'h00, IVV, 1, 2, 3))
+        victim = model.prog[i];
+    expect_true(victim != null && victim.delivered == victim.count, "first instruction not in the sequencer");
+    $display("flush with the queue full: %0d micro-ops in the sequencer, %0d in the block",
+             delivered_total - returned_total, 8 * 63 - (delivered_total - returned_total) + 8);
+    if (victim != null)
+      flush_at(victim.tag - 8'd1);
+    run(6);
+    seq_hold    = 0;
+    auto_retire = 1;
+    push_mixed(40);
+    wait_done(4000, "after the flush with the queue full");
+    audit_credits("after the flush with the queue full");
+
+    // Repeated flushes at full rate; four micro-ops per cycle must return
+    for (int round = 0; round < 4; round++) begin
+      push_vset(E32, M2);
+      for (int i = 0; i < 400; i++)
+        push_op(6'h00, IVV);
+      run(40);
+      target = live_insn(5, 8);
+      flush_at(target != null ? target.tag : retire_tag);
+      measure_stream($sformatf("after_flush_%0d", round), 40, 60, 4.0, 0.0);
+      program_queue.delete();
+      wait_done(4000, "full-rate flush");
+      audit_credits($sformatf("after full-rate flush %0d", round));
+    end
+
+    // 128 live tags, flushed from the oldest
+    auto_retire = 0;
+    push_vset(E32, M1);
+    program_queue[0].gap = 1;
+    for (int i = 0; i < 63; i++) begin
+      push_op(6'h00, IVV);
+      program_queue[program_queue.size() - 1].gap = 1;
+    end
+    wait_done(2000, "full reorder buffer");
+    victim = model.prog[model.prog.size() - 1];
+    expect_true(8'(victim.tag - retire_tag) == 8'd128, $sformatf("youngest tag %02x, retire tag %02x", victim.tag, retire_tag));
+    flush_at(retire_tag);
+    run(8);
+    for (int i = model.prog.size() - 64; i < model.prog.size(); i++)
+      expect_true(model.prog[i].flushed, "instruction survived a flush of the full reorder buffer");
+    auto_retire = 1;
+    push_mixed(60);
+    wait_done(4000, "after the full reorder buffer");
+    audit_credits("after the full reorder buffer flush");
+
+    // Flushes that catch instructions in every stage
+    tag_gap_max = 1;
+    push_vset(E32, M2);
+    for (int round = 0; round < 24; round++) begin
+      push_mixed(30);
+      run(rnd(3, 16));
+      target = live_insn(round % 12, 40);
+      flush_at(target != null ? target.tag : retire_tag);
+      run(rnd(1, 8));
+    end
+    program_queue.delete();
+    wait_done(4000, "flushes in every stage");
+    audit_credits("after flushes in every stage");
+
+    // Back-to-back flushes, older and younger second tag
+    for (int round = 0; round < 8; round++) begin
+      push_mixed(40);
+      run(rnd(6, 12));
+      target = live_insn(0, 40);
+      flush_at(target != null ? target.tag : retire_tag);
+      step();
+      target = live_insn(0, 40);
+      flush_at((target != null && chance(70)) ? target.tag : retire_tag);
+      step();
+      run(rnd(0, 6));
+    end
+    program_queue.delete();
+    wait_done(4000, "back-to-back flushes");
+    audit_credits("after back-to-back flushes");
+  endtask
+
+  // All 32 versions in use
+  task automatic test_versions();
+    int reports;
+    int delivered;
+    auto_retire = 0;
+    seq_hold    = 1;
+    push_op(6'h00, IVV);
+    for (int i = 0; i < 40; i++) begin
+      push(vsetvli(1, 2, random_vtype(0)), 64'(rnd(1, 300)), 64'd0, 1);
+      push_op(6'h00, IVV);
+    end
+    run(200);
+    reports = 0;
+    delivered = 0;
+    foreach (model.prog[i]) begin
+      if (model.prog[i].reported)
+        reports++;
+      delivered += model.prog[i].delivered;
+    end
+    $display("versions: %0d vset reports, %0d micro-ops with allocation blocked", reports, delivered);
+    expect_true(reports == 31, $sformatf("%0d vsets reported with 32 versions live, expected 31", reports));
+
+    // Retired but still held by the sequencer: nothing may be freed
+    retire_request     = 1;
+    retire_request_tag = model.prog[62].tag;
+    run(100);
+    reports = 0;
+    foreach (model.prog[i])
+      if (model.prog[i].reported)
+        reports++;
+    expect_true(reports == 31, $sformatf("%0d vsets reported before any credit returned, expected 31", reports));
+
+    // Credits return: versions free in order
+    seq_hold    = 0;
+    auto_retire = 1;
+    wait_done(4000, "version turnover");
+    for (int i = 0; i < 120; i++) begin
+      push(vsetvli(1, 2, random_vtype(0)), 64'(rnd(1, 300)), 64'd0, 1);
+      push_op(6'h00, IVV);
+    end
+    wait_done(4000, "version wrap");
+    audit_credits("after the version tests");
+  endtask
+
+  task automatic test_reset();
+    int lengths[3] = '{1, 4, 9};
+    extra_read_pct = 100;
+    for (int round = 0; round < 3; round++) begin
+      Insn target;
+      seq_hold = 1;
+      push_vset(E32, M2);
+      for (int i = 0; i < 300; i++)
+        push_op(6'h00, IVV);
+      run(80);
+      expect_true(seq_buffer.size() == CREDITS, "sequencer not full before the reset");
+      seq_hold = 0;
+      run(2);
+      if (round == 2) begin
+        target = live_insn(0, 40);
+        flush_at(target != null ? target.tag : retire_tag);
+      end
+      garbage  = 1;
+      nx_rst_n = 0;
+      run(lengths[round]);
+      nx_rst_n = 1;
+      while (ready_cycle < 0 && cyc < reset_rise + 80)
+        step();
+      probe_after_reset = 1;
+      run(4);
+      garbage = 0;
+      run(100);
+      program_queue.delete();
+      wait_done(4000, "after the reset");
+      audit_credits($sformatf("after reset %0d", round));
+    end
+  endtask
+
+  // Configuration packets
+  task automatic test_config();
+    real rate;
+    int  drain_start;
+
+    // Rate cap
+    for (int cap = 0; cap < 4; cap++) begin
+      push_packet(1, cap);
+      push_vset(E32, M8);
+      for (int i = 0; i < 40 * (cap + 1); i++)
+        push_op(6'h00, IVV);
+      run(50);
+      window_open();
+      run(200);
+      rate = window_uop_rate();
+      $display("FIGURE cap%0d_uops_per_cycle %0.3f", cap + 1, rate);
+      if (rate > real'(cap + 1) + 0.001 || rate < 0.98 * real'(cap + 1))
+        fail($sformatf("rate cap %0d: %0.3f micro-ops per cycle", cap + 1, rate));
+      program_queue.delete();
+      wait_done();
+    end
+    push_packet(1, 3);
+
+    // Drain, with a slow sequencer
+    free_delay_max = 5;
+    for (int round = 0; round < 4; round++) begin
+      push_mixed(20);
+      push(vsetvli(1, 2, {3'b000, vtypei(E16, M2)}), 64'(rnd(1, 200)), 64'd0, 1);
+      push_packet(2, 1);
+      push_mixed(20);
+      wait_done(4000, "drain");
+      expect_true(drain_boundary.size() == 0, "csr_drained did not pulse");
+    end
+    free_delay_max = 0;
+
+    // Mode register
+    push_packet(0, 1);
+    for (int i = 0; i < 100; i++) begin
+      push_vset_any();
+      push_dependent();
+    end
+    measure_stream("mode1", 30, 100, 0.0, 0.0);
+    wait_done(4000, "single-slot mode");
+    push_packet(0, 0);
+
+    // A packet in the input stage during a flush
+    begin
+      int packets;
+      packets = packets_total;
+      push_vset(E32, M8);
+      for (int i = 0; i < 20; i++)
+        push_op(6'h00, IVV);
+      push_packet(1, 1);
+      for (int i = 0; i < 200; i++)
+        push_op(6'h00, IVV);
+      while (packets_total == packets)
+        step();
+    end
+    flush_at(model.prog[model.prog.size() - 1].tag);
+    run(60);
+    window_open();
+    run(150);
+    rate = window_uop_rate();
+    $display("FIGURE cap_after_flush_uops_per_cycle %0.3f", rate);
+    if (rate > 2.001 || rate < 1.96)
+      fail($sformatf("rate cap 2 set during a flush: %0.3f micro-ops per cycle", rate));
+    program_queue.delete();
+    wait_done();
+
+    // A packet behind a drain
+    drain_start = packets_total;
+    push_mixed(30);
+    push_packet(2, 1);
+    push_packet(1, 2);
+    push_vset(E32, M8);
+    for (int i = 0; i < 200; i++)
+      push_op(6'h00, IVV);
+    while (drain_boundary.size() > 0 || packets_total < drain_start + 2)
+      step();
+    run(40);
+    window_open();
+    run(150);
+    rate = window_uop_rate();
+    $display("FIGURE cap_after_drain_uops_per_cycle %0.3f", rate);
+    if (rate > 3.001 || rate < 2.94)
+      fail($sformatf("rate cap 3 set behind a drain: %0.3f micro-ops per cycle", rate));
+    program_queue.delete();
+    push_packet(1, 3);
+    wait_done();
+    audit_credits("after the packet tests");
+  endtask
+
+  // Illegal encodings and the vill state
+  task automatic test_illegal();
+    tag_gap_max = 1;
+    push_vset(E64, M1);
+    push(opv(6'h31, MVV, 1, 2, 3));
+    push(opv(6'h30, FVV, 1, 2, 3));
+    push_op(6'h00, IVV);
+    push({7'b1000001, 5'd2, 5'd3, 3'b111, 5'd1, OP_V});
+    push({7'b1011111, 5'd2, 5'd3, 3'b111, 5'd1, OP_V});
+    push(32'h0000_0033);
+    push(vmem(0, 0, 2'b00, 5'b00000, 1, 3'b001, 2));
+    push(vmem(0, 0, 2'b00, 5'b00001, 1, width_code(0), 2));
+    push(vmem(1, 0, 2'b00, 5'b10000, 1, width_code(0), 2));
+    push(vmem(0, 0, 2'b00, 5'b01011, 1, width_code(1), 2));
+    push(vmem(0, 1, 2'b00, 5'b01011, 1, width_code(0), 2));
+    push(vmem(0, 2, 2'b00, 5'b01000, 1, width_code(0), 2));
+    push(vmem(0, 0, 2'b00, 5'b00000, 1, width_code(0), 2) | 32'h1000_0000);
+    push(opv(6'h27, IVI, 1, 2, 2));
+    push(opv(6'h12, MVV, 1, 2, 5'b00110));
+    push_op(6'h00, IVV);
+    push_vset(E32, M1);
+    push(opv(6'h12, MVV, 1, 2, 5'b00010));
+    push(opv(6'h00, FVV, 1, 2, 3));
+    push_vset(E8, M8);
+    push(opv(6'h0E, IVV, 1, 2, 3));
+    push(vmem(0, 0, 2'b00, 5'b10000, 1, width_code(3), 2));
+    push(vmem(0, 1, 2'b01, 5'd4, 1, width_code(0), 2));
+    push(opv(6'h00, FVV, 1, 2, 3));
+    push_vset(E16, M1);
+    push(opv(6'h00, FVV, 1, 2, 3));
+    push_op(6'h00, IVV);
+
+    // vill state: only whole-register forms stay legal
+    push(vsetvli(1, 2, 11'h100), 64'd8, 64'd0, 1);
+    push_op(6'h00, IVV);
+    push(vmem(0, 0, 2'b00, 5'b01000, 1, width_code(0), 2));
+    push(opv(6'h27, IVI, 1, 2, 1));
+    push(vmem(0, 0, 2'b00, 5'b00000, 1, width_code(0), 2));
+    push(vsetvli(0, 0, {3'b000, vtypei(E32, M1)}));
+    push_op(6'h00, IVV);
+    push_vset(E32, M1);
+    push(vsetvli(0, 0, {3'b000, vtypei(E64, M2)}));
+    push_op(6'h00, IVV);
+    push(vsetvli(0, 0, {3'b000, vtypei(E16, M1)}));
+    push_op(6'h00, IVV);
+    push(vsetvl(1, 2, 3), 64'd40, 64'h8000_0000_0000_0011, 3);
+    push_op(6'h00, IVV);
+    wait_done(4000, "directed illegal cases");
+
+    // Random encodings, mostly illegal
+    push_vset(E32, M2);
+    for (int i = 0; i < 600; i++) begin
+      case (rnd(0, 3))
+        0: push($urandom());
+        1: push({$urandom()} & 32'hFFFF_FF80 | 32'h57);
+        2: push({$urandom()} & 32'hFFFF_FF80 | (chance(50) ? 32'h07 : 32'h27));
+        default: push_random(15);
+      endcase
+    end
+    wait_done(6000, "random illegal encodings");
+    audit_credits("after the illegal tests");
+  endtask
+
+  // Fault-only-first loads
+  task automatic test_ff();
+    Insn target;
+    report_delay_max = 6;
+    push_vset(E8, M1, 32);
+
+    // strlen loop: load, compare, find, keep-vl vset, dependent add
+    for (int i = 0; i < 40; i++) begin
+      push(vmem(0, 0, 2'b00, 5'b10000, rnd(1, 31), width_code(0), 8));
+      push(opv(6'h18, IVI, 0, 8, 0));
+      push(opv(6'h10, MVV, rnd(1, 31), 0, 5'b10001));
+      if (chance(50))
+        push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
+      push_op(6'h00, IVV);
+      if (chance(20))
+        push_vset(E8, M1, rnd(1, 40));
+    end
+    wait_done(4000, "strlen loop");
+
+    // Long pending time, wrong reports first
+    report_delay_max = 40;
+    bogus_report_pct = 50;
+    extra_read_pct   = 30;
+    for (int i = 0; i < 30; i++) begin
+      push(vmem(0, rnd(0, 1), 2'b00, 5'b10000, rnd(1, 31), width_code(rnd(0, 1)), 8));
+      push_op(6'h00, IVV);
+      push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
+      push_op(6'h04, IVX);
+    end
+    wait_done(6000, "pending versions");
+
+    // Flush of the load, and a late report for it
+    report_delay_max = 4;
+    bogus_report_pct = 0;
+    for (int round = 0; round < 12; round++) begin
+      Insn load;
+      push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
+      push_op(6'h00, IVV);
+      push_op(6'h00, IVV);
+      push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
+      run(rnd(2, 14));
+      load = null;
+      for (int i = model.prog.size() - 1; i >= 0; i--)
+        if (model.prog[i].kind == K_FF && !model.prog[i].flushed) begin
+          load = model.prog[i];
+          break;
+        end
+      if (load != null && !load.retired) begin
+        report_t late;
+        flush_at(load.tag - 8'd1);
+        late.due     = cyc + rnd(3, 12);
+        late.version = load.carried.slot[4:0];
+        late.tag     = load.tag;
+        late.value   = 1;
+        report_queue.push_back(late);
+        report_queue.sort() with (item.due);
+        step();
+        push(vsetvli(1, 2, {3'b000, vtypei(E8, M1)}), 64'(rnd(2, 32)), 64'd0, 1);
+        push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
+        push_op(6'h00, IVV);
+      end
+      wait_done(4000, "flush of a fault-only-first load");
+    end
+    extra_read_pct = 0;
+    audit_credits("after the fault-only-first tests");
+  endtask
+
+  // External read ports under load
+  task automatic test_reads();
+    int flush_gap;
+    extra_read_pct   = 70;
+    report_delay_max = 30;
+    free_delay_max   = 3;
+    tag_gap_max      = 1;
+    push_vset(E16, M2);
+    for (int i = 0; i < 5000; i++) begin
+      if (chance(6))
+        push(vmem(0, 0, 2'b00, 5'b10000, rnd(1, 31), width_code(rnd(0, 2)), rnd(0, 31)));
+      else
+        push_random(12);
+    end
+    flush_gap = 0;
+    while (program_queue.size() > 0) begin
+      step();
+      flush_gap++;
+      if (flush_gap > 30 && chance(3)) begin
+        flush_at(random_flush_tag());
+        flush_gap = 0;
+      end
+    end
+    wait_done(6000, "reads under load");
+    extra_read_pct = 0;
+    free_delay_max = 0;
+    audit_credits("after the read tests");
+  endtask
+
+  // ========================================================================
+  // Main sequence and watchdog
+  // ========================================================================
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    cycle_limit = 40000;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("cycles=%d", cycle_limit));
+
+    cyc              = 0;
+    errors           = 0;
+    transfers_total  = 0;
+    packets_total    = 0;
+    uops_total       = 0;
+    delivered_total  = 0;
+    returned_total   = 0;
+    uop_position     = 0;
+    expect_insn      = 0;
+    expect_index     = 0;
+    csr_ptr          = 0;
+    last_progress    = 0;
+    window_start     = 0;
+    window_uops      = 0;
+    window_insns     = 0;
+    idle_uop_cycles  = 0;
+    probe_position   = 0;
+    manual_credit    = 0;
+    slot_tag[0]      = 0;
+    slot_tag[1]      = 0;
+    nx_rst_n         = 0;
+    last_rst_n       = 1'b1;
+    reset_fall       = -1;
+    reset_rise       = -1;
+    ready_cycle      = -1;
+    judging          = 0;
+    garbage          = 0;
+    slot_count       = 0;
+    next_tag         = 8'(rnd(0, 255));
+    retire_tag       = next_tag - 8'd1;
+    core_hold        = 0;
+    core_width       = 2;
+    bubble_pct       = 0;
+    tag_gap_max      = 0;
+    auto_retire      = 1;
+    retire_lag       = 1;
+    flush_request    = 0;
+    retire_request   = 0;
+    seq_hold         = 0;
+    credit_manual    = 0;
+    manual_credit    = 0;
+    free_delay_max   = 0;
+    free_skip_pct    = 0;
+    seq_last_version = -1;
+    lsu_last_version = -1;
+    read_serial      = 0;
+    extra_read_pct   = 0;
+    report_delay_max = 4;
+    bogus_report_pct = 0;
+    credit_probe_cycle = -1;
+    probe_arrival    = -1;
+    probe_after_reset = 0;
+    for (int i = 0; i < HIST; i++) begin
+      seq_issued[i] = null;
+      lsu_issued[i] = null;
+    end
+
+    // Reset from an unknown start
+    nx_rst_n = 1'b0;
+    clear_next();
+    drive_inputs();
+    run(8);
+    nx_rst_n = 1'b1;
+    while (ready_cycle < 0 && cyc < 200)
+      step();
+    if (ready_cycle < 0) begin
+      fail("disp_ready never rose after reset");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s, seed %0d, ready in cycle %0d", test_name, seed, ready_cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "crack":    test_crack();
+      "random":   test_random();
+      "vset":     test_vset();
+      "dequeue":  test_dequeue();
+      "flush":    test_flush();
+      "versions": test_versions();
+      "reset":    test_reset();
+      "config":   test_config();
+      "illegal":  test_illegal();
+      "ff":       test_ff();
+      "reads":    test_reads();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_done(4000, "the test's work");
+    expect_true(drain_boundary.size() == 0, "a drain never completed");
+    $display("FIGURE cycles %0d", cyc);
+    $display("%0d instructions, %0d micro-ops, %0d errors", transfers_total, uops_total, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Watchdog on the cycle count and on progress
+  always @(negedge clk) begin
+    if (cyc > cycle_limit) begin
+      $display("ERROR cycle %0d: watchdog, cycle limit %0d reached", cyc, cycle_limit);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (block_ready() && cyc - last_progress > 3000) begin
+      $display("ERROR cycle %0d: watchdog, no progress for 3000 cycles", cyc);
+      report_outstanding();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+endmodule

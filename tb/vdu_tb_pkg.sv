@@ -1,0 +1,85 @@
+// ==========================================================================
+// vdu_tb_pkg.sv  Encoders and records for the VDU testbench
+// ==========================================================================
+
+package vdu_tb_pkg;
+
+  // Dispatch-link entry before the core gives it a tag
+  typedef struct {
+    bit          packet;
+    logic [31:0] enc;
+    logic [63:0] rs1;
+    logic [63:0] rs2;
+    int          gap;
+  } item_t;
+
+  // ========================================================================
+  // Encoders
+  // ========================================================================
+
+  localparam logic [6:0] OP_V     = 7'b1010111;
+  localparam logic [6:0] OP_LOAD  = 7'b0000111;
+  localparam logic [6:0] OP_STORE = 7'b0100111;
+
+  // funct3 of the arithmetic forms
+  localparam logic [2:0] IVV = 3'b000;
+  localparam logic [2:0] FVV = 3'b001;
+  localparam logic [2:0] MVV = 3'b010;
+  localparam logic [2:0] IVI = 3'b011;
+  localparam logic [2:0] IVX = 3'b100;
+  localparam logic [2:0] FVF = 3'b101;
+  localparam logic [2:0] MVX = 3'b110;
+
+  // vsew and vlmul codes
+  localparam logic [2:0] E8  = 3'b000;
+  localparam logic [2:0] E16 = 3'b001;
+  localparam logic [2:0] E32 = 3'b010;
+  localparam logic [2:0] E64 = 3'b011;
+  localparam logic [2:0] M1  = 3'b000;
+  localparam logic [2:0] M2  = 3'b001;
+  localparam logic [2:0] M4  = 3'b010;
+  localparam logic [2:0] M8  = 3'b011;
+  localparam logic [2:0] MF8 = 3'b101;
+  localparam logic [2:0] MF4 = 3'b110;
+  localparam logic [2:0] MF2 = 3'b111;
+
+  function automatic logic [7:0] vtypei(logic [2:0] sew, logic [2:0] lmul);
+    return {2'b00, sew, lmul};
+  endfunction
+
+  function automatic logic [31:0] vsetvli(int rd, int rs1, logic [10:0] vtype);
+    return {1'b0, vtype, 5'(rs1), 3'b111, 5'(rd), OP_V};
+  endfunction
+
+  function automatic logic [31:0] vsetivli(int rd, int avl, logic [9:0] vtype);
+    return {2'b11, vtype, 5'(avl), 3'b111, 5'(rd), OP_V};
+  endfunction
+
+  function automatic logic [31:0] vsetvl(int rd, int rs1, int rs2);
+    return {7'b1000000, 5'(rs2), 5'(rs1), 3'b111, 5'(rd), OP_V};
+  endfunction
+
+  function automatic logic [31:0] opv(logic [5:0] f6, logic [2:0] f3, int vd, int vs2, int vs1);
+    return {f6, 1'b1, 5'(vs2), 5'(vs1), f3, 5'(vd), OP_V};
+  endfunction
+
+  // Width codes 000, 101, 110, 111 for EEW 8, 16, 32, 64
+  function automatic logic [2:0] width_code(int eew_log);
+    case (eew_log)
+      0:       return 3'b000;
+      1:       return 3'b101;
+      2:       return 3'b110;
+      default: return 3'b111;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] vmem(bit store, int nf, logic [1:0] mop, logic [4:0] field,
+                                       int rs1, logic [2:0] width, int vd);
+    return {3'(nf), 1'b0, mop, 1'b1, field, 5'(rs1), width, 5'(vd), store ? OP_STORE : OP_LOAD};
+  endfunction
+
+  function automatic logic [31:0] packet_word(int register, int value);
+    return {22'd0, 2'(value), 6'd0, 2'(register)};
+  endfunction
+
+endpackage
