@@ -304,10 +304,17 @@ module vdu_backend
     .row_data  (south_data)
   );
 
+  // The output register stays in reset while the read pipeline is, because
+  // after a one-cycle rst_n pulse the pipeline still holds pre-reset counts
+  // in its own reset cycle.
+  logic port_rst;
+
+  assign port_rst = rst_port | rst;
+
   vdu_merge u_merge (
     .clk           (clk),
     .scan_en       (scan_en),
-    .rst_port      (rst_port),
+    .rst_port      (port_rst),
     .count         (merge_count),
     .north         (merge_north),
     .north_data    (north_data),

@@ -119,11 +119,19 @@ module vdu_frontend (
       init_count <= init_count + 2'd1;
   end
 
+  // Port registers whose next value comes from unit state stay in reset
+  // while the units are. After a one-cycle rst_n pulse, rst_port has already
+  // fallen in the cycle in which the units are reset, and the unit state seen
+  // then (init_done among it) is still that from before the reset.
+  logic port_rst;
+
+  assign port_rst = rst_port | rst;
+
   logic indication_late1;
   logic indication_late2;
 
   always_ff @(posedge clk) begin
-    if (rst_port) begin
+    if (port_rst) begin
       uop_reset        <= 1'b1;
       lsu_reset        <= 1'b1;
       indication_late1 <= 1'b1;
@@ -191,7 +199,7 @@ module vdu_frontend (
   vdu_input u_input (
     .clk         (clk),
     .scan_en     (scan_en),
-    .rst_port    (rst_port),
+    .rst_port    (port_rst),
     .rst         (rst),
     .disp_valid  (disp_valid),
     .disp_config (disp_config),
@@ -298,8 +306,16 @@ module vdu_frontend (
   // In-flight table
   // ------------------------------------------------------------------------
   logic [10:0] pos_idle;
+  logic        recovering;
+  logic [10:0] kill_default;
 
   assign pos_idle = restore ? restore_pos : pos_d;
+
+  // A flush that finds no younger entry kills from the next free position.
+  // Until an earlier flush has restored pos_d, that position is the earlier
+  // kill position, not the stale pos_d.
+  assign recovering   = recover_read | recover_data;
+  assign kill_default = recovering ? flush_kill_pos : pos_d;
 
   vdu_inflight u_inflight (
     .clk          (clk),
@@ -317,7 +333,7 @@ module vdu_frontend (
     .flush_tag    (flush_tag_q),
     .pos_idle     (pos_idle),
     .oldest_pos   (oldest_pos),
-    .pos_d        (pos_d),
+    .kill_default (kill_default),
     .kill_pos     (kill_pos)
   );
 
@@ -442,7 +458,7 @@ module vdu_frontend (
 
   vdu_csr u_csr (
     .clk            (clk),
-    .rst_port       (rst_port),
+    .rst_port       (port_rst),
     .rst            (rst),
     .report_ready   (report_ready),
     .report_version (report_version),

@@ -24,7 +24,7 @@ module vdu_inflight (
   // Oldest position and flush search
   input  logic [10:0] pos_idle,
   output logic [10:0] oldest_pos,
-  input  logic [10:0] pos_d,
+  input  logic [10:0] kill_default,
   output logic [10:0] kill_pos
 );
 
@@ -131,7 +131,7 @@ module vdu_inflight (
     end
   end
 
-  assign kill_pos = (|flushed) ? first_pos : pos_d;
+  assign kill_pos = (|flushed) ? first_pos : kill_default;
 
   // ------------------------------------------------------------------------
   // Pointers and valid bits
