@@ -355,7 +355,10 @@ that of ``v``. Version ``v + 1`` is pending until the load-store unit reports
 the final vl on ``lsu_vl_`` with the version that the load carries (``v``) and
 the load's ROB tag. The block writes the vl into version ``v + 1`` when that
 version is live, pending and was made by that tag, and ignores the report
-otherwise. A report whose vl exceeds the provisional vl is not checked.
+otherwise. A report whose vl exceeds the provisional vl is not checked. The
+load-store unit sends no report for a load once the flush that removes it has
+been seen on ``rob_``, because a new load with the same tag and carried version
+can follow, and a stale report would then be taken as its own.
 
 While the current version is pending, a vset with rs1 and rd both x0 waits in
 decode, and the load's ``csr_`` report waits. Reads of a pending version are

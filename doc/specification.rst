@@ -144,7 +144,9 @@ Queue positions are 11-bit sequence numbers compared by the sign of their
 difference. Decode stalls before the newest position gets more than 1016
 positions ahead of the oldest unretired instruction's first position, so every
 comparison stays within half the number range even after flushes that skip
-positions.
+positions. The check uses the positions of the previous cycle with room for
+two instructions of eight micro-ops, so the stall starts up to 24 positions
+early. The bench run ``test=flush`` saw it start at a span of 1000.
 
 A flush seen on ``rob_`` in cycle F is handled as follows. In F+1 the input
 stage and decode drop every instruction younger than the flush tag that was

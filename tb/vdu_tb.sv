@@ -245,9 +245,12 @@ module vdu_tb;
     logic [4:0] version;
     logic [7:0] tag;
     int         value;
+    Insn        load;
   } report_t;
 
   report_t     report_queue[$];
+  report_t     held_reports[$];
+  bit          report_hold;
   int          report_delay_max;
   int          bogus_report_pct;
 
@@ -733,6 +736,7 @@ module vdu_tb;
     report_t report;
     int      provisional;
     provisional = insn.carried.vl();
+    report.load = insn;
     if (bogus_report_pct > 0 && chance(bogus_report_pct)) begin
       report.due     = cyc + 1;
       report.version = insn.carried.slot[4:0] + 5'd1;
@@ -750,7 +754,24 @@ module vdu_tb;
       report.value = provisional;
     else
       report.value = rnd(0, provisional - 1);
-    report_queue.push_back(report);
+    if (report_hold)
+      held_reports.push_back(report);
+    else
+      report_queue.push_back(report);
+  endfunction
+
+  // No report leaves for a load whose flush has been seen on rob_
+  function automatic void drop_flushed_reports();
+    report_t kept[$];
+    foreach (report_queue[i])
+      if (report_queue[i].load == null || !report_queue[i].load.flushed)
+        kept.push_back(report_queue[i]);
+    report_queue = kept;
+    kept.delete();
+    foreach (held_reports[i])
+      if (held_reports[i].load == null || !held_reports[i].load.flushed)
+        kept.push_back(held_reports[i]);
+    held_reports = kept;
   endfunction
 
   // ========================================================================
@@ -914,6 +935,7 @@ module vdu_tb;
     seq_queue.delete();
     lsu_queue.delete();
     report_queue.delete();
+    held_reports.delete();
     for (int i = 0; i < HIST; i++) begin
       seq_issued[i] = null;
       lsu_issued[i] = null;
@@ -1112,6 +1134,7 @@ module vdu_tb;
         nx_lsu_valid   = 1;
         nx_lsu_version = 5'(request.version);
       end
+      drop_flushed_reports();
       if (report_queue.size() > 0 && report_queue[0].due <= cyc + 1) begin
         report_t report;
         report = report_queue.pop_front();
@@ -1857,6 +1880,99 @@ module vdu_tb;
     program_queue.delete();
     wait_done(4000, "back-to-back flushes");
     audit_credits("after back-to-back flushes");
+
+    // An unretired load while younger instructions leave the queue and are
+    // flushed, so the tail moves to the head and their positions are
+    // skipped; the load is then flushed, retired while decode is held at
+    // the span limit, and flushed while decode is held
+    skipped_positions(16, 4, 0, 0);
+    skipped_positions(26, 0, 1, 0);
+    skipped_positions(26, 0, 1, 1);
+  endtask
+
+  // Rounds of eleven LMUL=4 instructions (44 micro-ops) behind load A, each
+  // flushed at A once every micro-op has left; extra rounds are flushed with
+  // micro-ops still in flight. Where the span from A's first position would
+  // pass 1016, decode may hold, and must resume once A retires or is flushed.
+  task automatic skipped_positions(int rounds, int inflight_rounds, bit until_stall, bit flush_at_stall);
+    Insn load;
+    int  base;
+    int  used;
+    int  stall_used;
+    int  last_position;
+    int  quiet;
+    int  held_round;
+    bit  stalled;
+
+    tag_gap_max = 0;
+    auto_retire = 1;
+    push_vset(E32, M4);
+    wait_done(4000, "work before the long-latency load");
+    auto_retire = 0;
+    push(vmem(0, 0, 2'b00, 5'b00000, rnd(1, 31), width_code(2), 8));
+    wait_done(2000, "long-latency load");
+    load = model.prog[model.prog.size() - 1];
+    expect_true(load.kind == K_NORMAL && load.count == 4 && !load.retired, "long-latency load not in place");
+    base = uop_position - load.count;
+
+    stalled    = 0;
+    stall_used = -1;
+    for (int round = 0; round < rounds + inflight_rounds && !stalled; round++) begin
+      for (int i = 0; i < 11; i++)
+        push_op(6'h00, IVV);
+      if (round >= rounds) begin
+        run(rnd(4, 24));
+      end else begin
+        last_position = uop_position;
+        quiet = 0;
+        while (!all_done() && quiet < 120) begin
+          step();
+          quiet = (uop_position == last_position) ? quiet + 1 : 0;
+          last_position = uop_position;
+        end
+        if (!all_done()) begin
+          stalled    = 1;
+          held_round = round;
+          stall_used = uop_position - base;
+          break;
+        end
+      end
+      flush_at(load.tag);
+      run(6);
+    end
+    used = uop_position - base;
+    if (stalled)
+      $display("skipped positions: decode held in round %0d with the span at %0d positions from the load",
+               held_round, used);
+    else
+      $display("skipped positions: %0d rounds, span %0d positions from the load", rounds + inflight_rounds, used);
+    if (!until_stall)
+      expect_true(!stalled, "decode held below the span limit");
+    // A hold may leave room for one decode cycle of two eight-micro-op
+    // instructions, but no more
+    if (stalled && stall_used + 16 < 1016)
+      fail($sformatf("decode held with the span at %0d positions, more than 16 below 1016", stall_used));
+    if (until_stall && !stalled && used > 1017)
+      fail($sformatf("span reached %0d positions from the unretired load without decode holding", used));
+
+    // End of the load: a flush of it or a retire
+    if (stalled && !flush_at_stall) begin
+      retire_request     = 1;
+      retire_request_tag = load.tag;
+      step();
+      auto_retire = 1;
+      wait_done(4000, "instructions held at the span limit after the load retired");
+    end else begin
+      if (stalled)
+        program_queue.delete();
+      flush_at(load.tag - 8'd1);
+      run(8);
+      expect_true(load.flushed, "long-latency load not flushed");
+      auto_retire = 1;
+    end
+    push_mixed(60);
+    wait_done(4000, "work after the long-latency load");
+    audit_credits("after skipped positions");
   endtask
 
   // All 32 versions in use
@@ -2077,6 +2193,75 @@ module vdu_tb;
     push_op(6'h00, IVV);
     wait_done(4000, "directed illegal cases");
 
+    // Whole-register moves (vmv1r.v to vmv8r.v) in both slots under a legal
+    // vtype, under vill and behind a vset of the same cycle; simm values
+    // other than 0, 1, 3 and 7 are illegal
+    for (int state = 0; state < 6; state++) begin
+      int simms[12] = '{0, 1, 3, 7, 2, 4, 5, 6, 8, 11, 15, 31};
+      case (state)
+        0:       push_vset(E32, M1);
+        1:       push(vsetvli(1, 2, 11'h100), 64'd8, 64'd0, 1);
+        2:       push(vsetvl(1, 2, 3), 64'd40, 64'h8000_0000_0000_0011, 3);
+        3:       push_vset(E8, MF8);
+        4:       push_vset(E64, M8);
+        default: push(vsetvli(1, 2, {3'b000, vtypei(E64, MF2)}), 64'd8, 64'd0, 1);
+      endcase
+      push_op(6'h00, IVV);
+      foreach (simms[k]) begin
+        push(opv(6'h27, IVI, rnd(0, 31), rnd(0, 31), simms[k]));
+        push(opv(6'h27, IVI, rnd(0, 31), rnd(0, 31), simms[k]));
+      end
+      wait_done(4000, "whole-register moves");
+      foreach (simms[k]) begin
+        case (k % 4)
+          0: push_vset(E16, M2);
+          1: push(vsetvli(1, 2, 11'h100), 64'd8, 64'd0, 1);
+          2: push(vsetvli(0, 0, {3'b000, vtypei(E8, M8)}));
+          default: push(vsetivli(1, 5, {2'b00, vtypei(E64, MF8)}));
+        endcase
+        push(opv(6'h27, IVI, rnd(0, 31), rnd(0, 31), simms[k]));
+        run(2);
+      end
+      wait_done(4000, "whole-register moves behind a vset");
+    end
+
+    // A vset in slot 0 that makes vtype illegal, with an indexed load or
+    // store of every width in slot 1 of the same cycle, and the same behind
+    // a legal vset
+    for (int kind = 0; kind < 9; kind++) begin
+      if (kind % 3 == 0)
+        push_vset(E32, M1);
+      else if (kind % 3 == 1)
+        push(vsetvli(1, 2, 11'h100), 64'd8, 64'd0, 1);
+      else
+        push(vsetvli(1, 2, random_vtype(0)), 64'(rnd(0, 300)), 64'd0, 1);
+      push_op(6'h00, IVV);
+      wait_done(4000, "vtype before the indexed pairs");
+      for (int store = 0; store < 2; store++)
+        for (int ordered = 0; ordered < 2; ordered++)
+          for (int width = 0; width < 4; width++) begin
+            logic [31:0] vill_vset;
+            case ((kind + width + 2 * store) % 8)
+              0: vill_vset = vsetvli(1, 2, {3'b000, vtypei(E32, 3'b100)});
+              1: vill_vset = vsetvli(1, 2, {3'b000, 3'b100, M1});
+              2: vill_vset = vsetvli(1, 2, 11'h100 | 11'(vtypei(E8, M1)));
+              3: vill_vset = vsetvli(1, 2, {3'b000, vtypei(E64, MF2)});
+              4: vill_vset = vsetivli(1, 9, {2'b00, vtypei(E64, MF8)});
+              5: vill_vset = vsetvl(1, 2, 3);
+              6: vill_vset = vsetvli(0, 0, {3'b000, vtypei(E8, M4)});
+              default: vill_vset = vsetvli(1, 2, 11'h400 | 11'(vtypei(E16, M1)));
+            endcase
+            if (kind >= 6)
+              push(vsetvli(1, 2, random_vtype(0)), 64'(rnd(0, 300)), 64'd0, 1);
+            else
+              push(vill_vset, 64'(rnd(0, 300)), chance(50) ? 64'h8000_0000_0000_0010 : 64'h0000_0000_0000_001D, 3);
+            push(vmem(store, rnd(0, 7), {1'(ordered), 1'b1}, 5'(rnd(0, 31)), rnd(0, 31), width_code(width),
+                      rnd(0, 31)));
+            run(2);
+          end
+      wait_done(4000, "indexed memory behind a vset of the same cycle");
+    end
+
     // Random encodings, mostly illegal
     push_vset(E32, M2);
     for (int i = 0; i < 600; i++) begin
@@ -2091,9 +2276,24 @@ module vdu_tb;
     audit_credits("after the illegal tests");
   endtask
 
+  // Waits for a held fault-only-first report, then some cycles more
+  task automatic wait_held_report(int extra, output bit found);
+    int start;
+    start = cyc;
+    while (held_reports.size() == 0 && cyc < start + 300)
+      step();
+    found = held_reports.size() > 0;
+    if (!found) begin
+      fail("fault-only-first load not delivered within 300 cycles");
+      return;
+    end
+    run(extra);
+  endtask
+
   // Fault-only-first loads
   task automatic test_ff();
     Insn target;
+    bit  found;
     report_delay_max = 6;
     push_vset(E8, M1, 32);
 
@@ -2122,37 +2322,115 @@ module vdu_tb;
     end
     wait_done(6000, "pending versions");
 
-    // Flush of the load, and a late report for it
+    // Flush of the load with its report in the cycle before the flush, in
+    // the flush cycle or never sent, then a new load that reuses its tag
+    // and carried version, or a vset and a load
     report_delay_max = 4;
     bogus_report_pct = 0;
     for (int round = 0; round < 12; round++) begin
-      Insn load;
+      report_t report;
+      report_hold = 1;
+      push(vsetvli(1, 2, {3'b000, vtypei(E8, M1)}), 64'(rnd(17, 64)), 64'd0, 1);
       push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
       push_op(6'h00, IVV);
       push_op(6'h00, IVV);
       push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
-      run(rnd(2, 14));
-      load = null;
-      for (int i = model.prog.size() - 1; i >= 0; i--)
-        if (model.prog[i].kind == K_FF && !model.prog[i].flushed) begin
-          load = model.prog[i];
-          break;
+      wait_held_report(rnd(0, 6), found);
+      if (!found)
+        continue;
+      report = held_reports.pop_front();
+      held_reports.delete();
+      case (round % 3)
+        0: begin
+          report.due = cyc + 2;
+          report_queue.push_back(report);
+          step();
         end
-      if (load != null && !load.retired) begin
-        report_t late;
-        flush_at(load.tag - 8'd1);
-        late.due     = cyc + rnd(3, 12);
-        late.version = load.carried.slot[4:0];
-        late.tag     = load.tag;
-        late.value   = 1;
-        report_queue.push_back(late);
-        report_queue.sort() with (item.due);
-        step();
+        1: begin
+          report.due = cyc + 2;
+          report_queue.push_back(report);
+        end
+        default: ;
+      endcase
+      flush_at(report.load.tag - 8'd1);
+      report_hold = 0;
+      step();
+      if (round % 2 == 0)
         push(vsetvli(1, 2, {3'b000, vtypei(E8, M1)}), 64'(rnd(2, 32)), 64'd0, 1);
-        push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
-        push_op(6'h00, IVV);
-      end
+      push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
+      push_op(6'h00, IVV);
+      push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
       wait_done(4000, "flush of a fault-only-first load");
+    end
+
+    // Report of a load that survives a flush of younger instructions, one
+    // cycle before the flush, in the flush cycle or one cycle after it. The
+    // load's version is the youngest survivor and must leave pending.
+    extra_read_pct = 0;
+    for (int round = 0; round < 24; round++) begin
+      report_t    report;
+      Insn        load;
+      Insn        next;
+      int         offset;
+      int         start;
+      int         flush_cycle_at;
+      logic [7:0] tag;
+      offset = round % 3 - 1;
+      report_hold = 1;
+      push(vsetvli(1, 2, {3'b000, vtypei(E8, M1)}), 64'(rnd(17, 64)), 64'd0, 1);
+      push(vmem(0, 0, 2'b00, 5'b10000, 3, width_code(0), 8));
+      push_op(6'h00, IVV);
+      push(vsetvli(1, 2, {3'b000, vtypei(E16, M2)}), 64'(rnd(1, 40)), 64'd0, 1);
+      push_op(6'h00, IVV);
+      if (round % 4 >= 2)
+        push(vmem(0, 0, 2'b00, 5'b10000, 4, width_code(1), 8));
+      push_op(6'h04, IVX);
+      wait_held_report(rnd(0, 4), found);
+      if (!found)
+        continue;
+      report = held_reports.pop_front();
+      load   = report.load;
+      report.value = rnd(1, load.carried.vl() - 1);
+      start = cyc;
+      while ((program_queue.size() > 0 || slot_count > 0) && cyc < start + 300)
+        step();
+      if (load.flushed || load.made.report_applied) begin
+        fail("fault-only-first load left pending before the flush");
+        continue;
+      end
+
+      // Flush at the load or at the instruction behind it
+      next = (load.id + 1 < model.prog.size()) ? model.prog[load.id + 1] : null;
+      tag  = (round % 2 == 1 && next != null) ? next.tag : load.tag;
+      report.due = cyc + ((offset == 1) ? 3 : 2);
+      report_queue.push_back(report);
+      if (offset == -1)
+        step();
+      flush_at(tag);
+      flush_cycle_at = cyc + 2;
+      report_hold = 0;
+
+      // Reads of the load's version around the flush, then keep-vl vsets
+      // and dependent instructions
+      while (cyc < flush_cycle_at + 4) begin
+        void'(queue_read(seq_queue, load.made, 1));
+        void'(queue_read(lsu_queue, load.made, 1));
+        step();
+      end
+      held_reports.delete();
+      expect_true(load.made.live && !load.flushed, "fault-only-first load flushed by a flush of younger instructions");
+      expect_true(model.current == load.made, "load's version is not the youngest survivor of the flush");
+      if (!(load.made.report_applied && load.made.report_cycle == flush_cycle_at + offset))
+        fail($sformatf("report planned %0d cycles from the flush in cycle %0d, not applied there",
+                       offset, flush_cycle_at));
+      push(vsetvli(0, 0, {3'b000, vtypei(E8, M1)}));
+      push_op(6'h00, IVV);
+      push(vsetvli(0, 0, {3'b000, vtypei(E16, M2)}));
+      push_op(6'h09, IVX);
+      push(vmem(0, 0, 2'b00, 5'b00000, 5, width_code(1), 8));
+      wait_done(400, "keep-vl vsets behind a load that survives a flush");
+      $display("ff report %0d cycles from the flush: version %0d vl %0d", offset, load.made.slot,
+               load.made.vl());
     end
     extra_read_pct = 0;
     audit_credits("after the fault-only-first tests");
@@ -2251,6 +2529,7 @@ module vdu_tb;
     extra_read_pct   = 0;
     report_delay_max = 4;
     bogus_report_pct = 0;
+    report_hold      = 0;
     credit_probe_cycle = -1;
     probe_arrival    = -1;
     probe_after_reset = 0;
