@@ -1,0 +1,138 @@
+# ==========================================================================
+# Makefile  VDU build: synthesis, floorplan and placement
+# ==========================================================================
+
+THREADS    ?= 8
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD      ?= build/vdu
+OPENROAD   ?= openroad
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+ORFS_WORK    = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/vdu/base
+LOGS         = $(BUILD)/logs
+
+# The platform overwrites DONT_USE_CELLS, so the list is given here.
+DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+               WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+               DONT_USE_CELLS="$(DONT_USE)" $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+RTL         ?= $(sort $(wildcard rtl/*.sv))
+STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: synth floorplan place congestion cts route final early check-floorplan \
+        test-check-floorplan clean-layout
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+
+synth: $(BUILD)/synth.odb
+
+# Synthesis takes only the period from the SDC (flow/config.mk), and later
+# stages read the SDC afresh, so an SDC edit does not synthesize again.
+$(BUILD)/synth.odb: flow/config.mk $(RTL) $(VERILOG_FILES)
+	@mkdir -p $(LOGS)
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/clock_period.txt
+	/usr/bin/time -f "synthesis wall time %e s" -o $(LOGS)/synth.time \
+	  $(MAKE) $(ORFS_ARGS) synth > $(LOGS)/synth.log 2>&1
+	cat $(LOGS)/synth.time
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_WORK)/reports/asap7/vdu/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# --------------------------------------------------------------------------
+# Floorplan, one database per step
+# --------------------------------------------------------------------------
+
+# stage(name, previous database, further inputs)
+define stage
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb flow/$(1).tcl flow/load.tcl $(3)
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) VDU_INPUT=$(BUILD)/$(2).odb VDU_OUTPUT=$(BUILD)/$(1).odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/$(1).tcl \
+	  > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,floorplan,synth))
+$(eval $(call stage,macros,floorplan))
+$(eval $(call stage,pins,macros))
+$(eval $(call stage,keepout,pins))
+$(eval $(call stage,taps,keepout))
+$(eval $(call stage,grid,taps))
+$(eval $(call stage,scan,grid))
+$(eval $(call stage,global,scan,flow/timing.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,place,global,flow/timing.tcl constraints/vdu_func.sdc))
+
+floorplan: $(BUILD)/scan.odb
+
+place: $(BUILD)/place.odb
+
+# Trial global route for congestion; saves no database
+congestion: $(BUILD)/place.odb
+	$(STAGE_ENV) VDU_INPUT=$(BUILD)/place.odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/congestion.tcl \
+	  > $(LOGS)/congestion.log 2>&1 || (tail -20 $(LOGS)/congestion.log; exit 1)
+	grep -E "GRT-0(096|101)|Total|M[1-9] " $(LOGS)/congestion.log | tail -14
+
+# --------------------------------------------------------------------------
+# Later stages
+# --------------------------------------------------------------------------
+
+cts route final:
+	@echo "make $@: this stage is not written yet; the flow ends at placement"
+	@exit 1
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+# Constraints and taps on the placed design
+early: $(BUILD)/place.odb
+	signoff run signoff/vdu.toml --early $(BUILD)/place.odb
+
+CHECK_ENV = CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb
+
+check-floorplan: $(BUILD)/place.odb
+	$(CHECK_ENV) CHECK_PLACED_DB=$(BUILD)/place.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on each damaged copy of the placed database.
+FAULTS = macro pin keepout
+
+test-check-floorplan: $(BUILD)/place.odb
+	@for fault in $(FAULTS); do \
+	  FAULT=$$fault FAULT_INPUT=$(BUILD)/place.odb FAULT_OUTPUT=$(BUILD)/fault_$$fault.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_fault.tcl > $(LOGS)/fault_$$fault.log 2>&1 || exit 1; \
+	  if $(CHECK_ENV) CHECK_PLACED_DB=$(BUILD)/fault_$$fault.odb \
+	       $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(LOGS)/check_$$fault.log 2>&1; then \
+	    echo "check_floorplan passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep FAIL $(LOGS)/check_$$fault.log || { echo "check_floorplan stopped without a finding on $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan caught every fault"
+
+# Layout picture of the placed database
+picture: $(BUILD)/place.odb
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place.boxes \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl > $(LOGS)/picture.log 2>&1
+	python3 scripts/layout_picture.py $(BUILD)/place.boxes $(BUILD)/place.png 3.0
+
+# --------------------------------------------------------------------------
+# Continuous integration: run with make -j2 ci
+# --------------------------------------------------------------------------
+
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/vdu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-layout: $(BUILD)/place.odb
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+
+clean-layout:
+	rm -f $(BUILD)/*.odb

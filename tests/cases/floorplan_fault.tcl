@@ -1,0 +1,44 @@
+# ==========================================================================
+# floorplan_fault.tcl  Damaged copies of the placed database
+# ==========================================================================
+
+# FAULT names the damage: a queue macro turned upright, a west pin moved to
+# the north edge, or a cell pushed into the monitor keep-out.
+read_db $::env(FAULT_INPUT)
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+switch $::env(FAULT) {
+  macro {
+    foreach inst [$block getInsts] {
+      if {[regexp {bank\D*?0\D.*u_lo\W+u_macro$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        break
+      }
+    }
+  }
+  pin {
+    set bterm [$block findBTerm disp_ready]
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set x [expr {[$die xMax] / 2}]
+      set y [$die yMax]
+      foreach layer_box [$bpin getBoxes] { odb::dbBox_destroy $layer_box }
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M5] $x [expr {$y - 100}] [expr {$x + 96}] $y
+    }
+  }
+  keepout {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+      $inst setLocation [expr {round(0.56 * [$die dx])}] [expr {round(0.46 * [$die dy])}]
+      break
+    }
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+write_db $::env(FAULT_OUTPUT)
