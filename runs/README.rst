@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. README.rst  Table of layout runs
+.. ==========================================================================
+
+============
+Layout runs
+============
+
+Every layout run of the block is listed below, newest last. Timing is setup
+at SS in mode ``func`` with 5% OCV, 10% on the macros and 38 ps of
+uncertainty, ideal clocks, and parasitics from a trial global route. The area
+is the placed design area (standard cells and macros). Hold, DRC and anything
+after placement have not been run yet. Runs use 8 threads.
+
+.. table:: Runs
+
+   ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
+   run  commit   stage reached       WNS (ps)   TNS (ps)        hold     overflow  DRC      area (um2)
+   ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
+   01   552421f  trial global route  -76,708    -336,172,064    not run  0         not run  not kept
+   02   552421f  trial global route  -1.6       -1.6            not run  0         not run  12,345
+   03   f749f4e  trial global route  -24.1      -529.7          not run  0         not run  12,353
+   ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
+
+The records are ``01-scan-enable.rst``, ``02-bank-count.rst`` and
+``03-trial-placement.rst``.
