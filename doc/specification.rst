@@ -231,9 +231,25 @@ area. The macro area is fixed and is derived below.
    total                                     4,154
    ==================  =====  =============  ==========
 
-With the planned 48,000 cells at about 0.12 um2 each (5,800 um2), the core is
-``(5,800 + 4,154) / 0.46 = 21,600 um2``, or about 124 um wide and 174 um tall.
-The outline is fixed at RTL freeze from the measured cell area.
+With the planned 48,000 cells at about 0.12 um2 each (5,800 um2), the core
+would be ``(5,800 + 4,154) / 0.46 = 21,600 um2``, or about 124 um wide and
+174 um tall. The RTL synthesizes to about 55,400 cells of 7,201 um2, and
+replacing its 9,073 flip-flops by scan flip-flops adds 661 um2. The floorplan
+stage derives the core from these measured figures. The following table gives
+the outline of run 03, which is not frozen yet. The outline is fixed at RTL
+freeze from the measured cell area.
+
+.. table:: Outline (run 03)
+
+   ==========================  ============================================
+   item                        value
+   ==========================  ============================================
+   cell area after scan        7,862 um2
+   core                        136.620 x 191.160 um (26,116 um2)
+   utilization                 46.01%
+   die                         140.940 x 195.480 um, 2.16 um margin
+   monitor keep-out            77.517, 87.966 to 89.517, 99.966 um
+   ==========================  ============================================
 
 8.2 Macro rows
 --------------
@@ -243,12 +259,12 @@ along the north edge and the rest along the south edge. In each pair the
 low-half macro is mirrored (MY) so that its pins face east, and the high-half
 macro stands in R0 with its pins facing west, so both open into one channel.
 No macro is rotated, because their pins are on M4. A pair with an 8 um channel
-is 24.7 um wide, so a row of four pairs takes 98.9 um of the 124 um core width,
-which leaves a central gap of about 12 um for the north or south pins and
-about 6 um at each end. The per-bank write and request registers sit at the
-channel's inner mouth, and the half crossbar with its row register runs along
-the row's inner face. The rows take 28 um each, which leaves a middle band of
-about 118 um.
+is 24.7 um wide, so a row of four pairs, with 2.16 um between the two pairs
+on each side, takes 103.2 um of the 136.6 um core width and leaves a central
+gap of 33.4 um for the north or south pins. The per-bank write and request
+registers sit at the channel's inner mouth, and the half crossbar with its row
+register runs along the row's inner face. The rows take 28 um each, which
+leaves a middle band of 135 um.
 
 The history copies sit at their readers: the ``csr_`` copy at the west pins,
 the flush-recovery copy west of centre beside the tracker, the sequencer copy at
@@ -269,19 +285,20 @@ pass over it.
 8.4 Pins
 --------
 
-Pins are placed by edge and prefix. The following table gives the pin count
-and mean pitch of each edge for the 174 um sides and 124 um ends.
+Pins are placed by edge and prefix, on the part of each edge that faces the
+middle band or a row's central gap. The following table gives the pin count,
+the stretch of edge used in run 03 and the mean pitch.
 
 .. table:: Pins by edge
 
-   =====  =============================  =====  ==========
-   edge   groups                         pins   pitch (um)
-   =====  =============================  =====  ==========
-   west   ``disp_``, ``csr_``            369    0.47
-   north  ``rob_``, ``clk``, ``rst_n``   20     6.2
-   east   ``uop_``, ``seq_``             555    0.31
-   south  ``lsu_``, ``scan_``            83     1.5
-   =====  =============================  =====  ==========
+   =====  =============================  =====  ============  ==========
+   edge   groups                         pins   stretch (um)  pitch (um)
+   =====  =============================  =====  ============  ==========
+   west   ``disp_``, ``csr_``            369    133.1         0.36
+   north  ``rob_``, ``clk``, ``rst_n``   20     31.4          1.6
+   east   ``uop_``, ``seq_``             555    133.1         0.24
+   south  ``lsu_``, ``scan_``            83     31.4          0.38
+   =====  =============================  =====  ============  ==========
 
 Each edge needs far fewer tracks than M4 and M5 offer at their 48 nm pitch.
 

@@ -285,6 +285,25 @@ if {[llength $plain] || [llength $unconnected] || !$flops} {
   pass "scan: all $flops flops are scan flops"
 }
 
+# SLVT share of the standard cells
+set slvt_limit 32.0
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $cells}]
+if {$share > $slvt_limit} {
+  fail [format "SLVT: %d of %d cells (%.1f%%), over %.0f%%" $slvt $cells $share $slvt_limit]
+} else {
+  pass [format "SLVT: %d of %d cells (%.1f%%)" $slvt $cells $share]
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # FAULT names the damage: a queue macro turned upright, a west pin moved to
-# the north edge, or a cell pushed into the monitor keep-out.
+# the north edge, a cell pushed into the monitor keep-out, or every cell
+# with an SLVT twin swapped to it.
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -35,6 +36,18 @@ switch $::env(FAULT) {
       $inst setLocation [expr {round(0.56 * [$die dx])}] [expr {round(0.46 * [$die dy])}]
       break
     }
+  }
+  slvt {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} continue
+      set master [[ord::get_db] findMaster $twin]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      incr swapped
+    }
+    puts "slvt: $swapped cells swapped"
   }
   default {
     error "unknown fault $::env(FAULT)"
