@@ -1,0 +1,100 @@
+<!-- ======================================================================
+     README.md  VDU vector decode unit
+     ====================================================================== -->
+
+# VDU vector decode unit
+
+The VDU is the vector decode and configuration-tracking unit of one core of a
+RISC-V vector application processor (RVV 1.0, VLEN 256). It takes two vector
+instructions per cycle from the scalar core's dispatch stage, resolves vset
+instructions against 32 speculative configuration versions, checks legality,
+cracks every instruction into 128-bit micro-ops and queues them in eight SRAM
+banks, from which four micro-ops per cycle leave for the lane sequencer. It is
+one flat ASAP7 block at 800 MHz with about 55,000 standard cells and 20
+two-port macros, floorplanned around its micro-op queue crossbar.
+
+<img src="runs/03-place.png" alt="placed block, run 03" width="280">
+
+The block is **not signed off**. The flow ends at detailed placement; clock
+tree, routing, GDS and the whole sign-off run are not built yet.
+
+## Targets
+
+The specification's targets are listed with the best measured result and the
+run or commit that gave it.
+
+| target | value | measured | from |
+|---|---|---|---|
+| core clock | 800 MHz, setup and hold met | setup +43 ps after placement, -24 ps after a trial global route; hold not run | run 03 (f749f4e) |
+| SLVT cells | at most 32% of cells | 17.9% of placed cells | run 03 (f749f4e) |
+| starting utilization | 46% | 46.01% | run 03 (f749f4e) |
+| static IR drop | 3% per rail | not run | |
+| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank | bench `test=dequeue` (1d725f8) |
+| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | bench `test=workload` (1d725f8) |
+| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes | `check_floorplan`, run 03 |
+
+## Sign-off
+
+The project's sign-off is the machine's `signoff` command with
+`signoff/vdu.toml`. The groups run so far and their results are listed below.
+
+| check | result | commit |
+|---|---|---|
+| lock, design, bench | pass, twelve runs | 1d725f8 |
+| mutants | pass; survivors are an unused table lookup in the decoder for an illegal vtype, a reserved micro-op bit and a reset value that no port sees | 1d725f8 |
+| coverage | pass, 3 points not reached | f749f4e |
+| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | f749f4e |
+| layout, decks, timing, power, ir | not run: no routed database | |
+
+The project's own checks are `scripts/check_floorplan.tcl` (utilization, keep-out,
+pins by edge, macro rows and orientation, routing layers, scan flops, SLVT
+share), which fails on four damaged copies of the placed database
+(`make test-check-floorplan`), and the bench's dequeue-latency and throughput
+figures. The scan shift simulation, the four-state reset simulation and the
+per-bank read-path slack table come with the routed database.
+
+## Test
+
+    make -j2 ci
+
+This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants`
+beside synthesis and the layout flow through detailed placement, then
+`signoff run --early` on the placed database, the floorplan check and its
+fault cases. It takes about 40 minutes.
+
+## Build
+
+| target | result |
+|---|---|
+| `make synth` | ORFS synthesis, `build/vdu/synth.v` and `synth.odb` |
+| `make floorplan` | outline, macros, pins, keep-out, taps, power grid, scan flops |
+| `make place` | global and detailed placement, `build/vdu/place.odb` |
+| `make congestion` | trial global route of the placed database |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | the floorplan check |
+| `make picture` | layout picture of the placed database |
+
+Each stage saves a database in `build/vdu/` and restarts from the stage whose
+inputs changed. `THREADS` (default 8) is the thread count of every stage.
+
+## Tools
+
+The build needs the machine's `signoff` command, OpenROAD,
+OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7
+platform, Yosys with the slang front end, Verilator, KLayout, Python 3, Tcl and
+GNU make.
+
+## Contents
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `vdu.sv` is the top |
+| `tb/` | testbench and the behavioural models of the two macros |
+| `model/` | transaction-level reference model, the bench's scoreboard |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | ORFS synthesis settings and the layout stages |
+| `scripts/` | floorplan check and layout picture |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | interface, specification and design review |
+| `runs/` | table and records of the layout runs |
+| `tests/cases/` | damaged databases for the floorplan check |
