@@ -113,6 +113,22 @@ different banks for NB of 6 to 8, so each bank takes at most one write and one
 read per cycle and throughput does not depend on NB. The queue holds
 ``64 * NB`` entries.
 
+The bank count was chosen by synthesizing the same RTL at each allowed value.
+The following table gives the cell counts (runs 01 and 02).
+
+.. table:: Cells by bank count
+
+   ==  ======  ===============
+   NB  cells   macros (um2)
+   ==  ======  ===============
+   6   56,009  3,217
+   7   55,972  3,686
+   8   56,096  4,154
+   ==  ======  ===============
+
+No value reaches the planned 48,000 cells, and the count moves by less than
+0.3% across the range, so NB is 8, as planned, with symmetric rows.
+
 An entry is free for writing once its read has sampled the macro, at the end
 of Q1, so no macro ever sees a read and a write of one address in the same
 cycle. The write masks are tied high.

@@ -60,7 +60,10 @@ per-bank read-path slack table come with the routed database.
 This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants`
 beside synthesis and the layout flow through detailed placement, then
 `signoff run --early` on the placed database, the floorplan check and its
-fault cases. It takes about 40 minutes.
+fault cases. From a clean checkout it took 29 minutes. The layout stops on an
+unconnected supply (`check_power_grid` in the grid stage) and on an illegal
+placement (`check_placement`), and the early sign-off run fails on an
+unconstrained endpoint or a constraint that matches nothing.
 
 ## Build
 
