@@ -54,4 +54,9 @@ leave. The fix for closure is to register the in-flight table's fullness a
 cycle early, so the stall decision no longer starts from the tail pointer.
 Clock tree, hold, routing and DRC were not run.
 
+The picture below was made from ``build/vdu/place.odb`` by ``make picture``
+(``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``). Cells are
+blue, flops dark blue, macros grey, the M8 and M9 straps orange and purple, and
+the keep-out is the red outline.
+
 .. image:: 03-place.png
