@@ -114,6 +114,35 @@ test-check-floorplan: $(BUILD)/place.odb
 	done
 	@echo "check_floorplan caught every fault"
 
+# --------------------------------------------------------------------------
+# Four-state reset simulation and dequeue register stages
+# --------------------------------------------------------------------------
+
+fourstate:
+	scripts/fourstate.sh
+
+test-fourstate:
+	tests/cases/fourstate_faults.sh
+
+dequeue-stages: $(BUILD)/place.odb
+	DEQUEUE_DB=$(BUILD)/place.odb $(OPENROAD) -no_init -no_splash -exit scripts/dequeue_stages.tcl
+
+# The check must fail on a register added before or after a bank 3 macro.
+DEQUEUE_FAULTS = raddr rdata
+
+test-dequeue-stages: $(BUILD)/place.odb
+	@mkdir -p build/checks
+	@for fault in $(DEQUEUE_FAULTS); do \
+	  FAULT=$$fault FAULT_INPUT=$(BUILD)/place.odb FAULT_OUTPUT=build/checks/dequeue_$$fault.odb \
+	    $(OPENROAD) -no_init -no_splash -exit tests/cases/dequeue_fault.tcl > build/checks/dequeue_fault_$$fault.log 2>&1 || exit 1; \
+	  if DEQUEUE_DB=build/checks/dequeue_$$fault.odb \
+	       $(OPENROAD) -no_init -no_splash -exit scripts/dequeue_stages.tcl > build/checks/dequeue_check_$$fault.log 2>&1; then \
+	    echo "dequeue_stages passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL  bank 3: 5 cycles" build/checks/dequeue_check_$$fault.log || { echo "dequeue_stages stopped without the bank 3 finding on $$fault"; exit 1; }; \
+	done
+	@echo "dequeue_stages caught every fault"
+
 # Layout picture of the placed database
 picture: $(BUILD)/place.odb
 	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place.boxes \
@@ -128,11 +157,15 @@ ci: ci-function ci-layout
 
 ci-function:
 	signoff run signoff/vdu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(MAKE) fourstate
+	$(MAKE) test-fourstate
 
 ci-layout: $(BUILD)/place.odb
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-check-floorplan
+	$(MAKE) dequeue-stages
+	$(MAKE) test-dequeue-stages
 
 clean-layout:
 	rm -f $(BUILD)/*.odb

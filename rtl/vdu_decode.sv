@@ -186,19 +186,19 @@ module vdu_decode (
     return {legal, legal ? 4'(total % 16) : 4'd1};
   endfunction
 
-  typedef logic [4:0] rule_table_t [1024];
+  typedef logic [5119:0] rule_table_t;
 
   function automatic rule_table_t memory_table(input logic indexed);
     rule_table_t table_out;
     for (int i = 0; i < 1024; i++)
-      table_out[i] = memory_rule(indexed, 10'(i));
+      table_out[5*i +: 5] = memory_rule(indexed, 10'(i));
     return table_out;
   endfunction
 
   function automatic rule_table_t arith_table();
     rule_table_t table_out;
     for (int i = 0; i < 1024; i++)
-      table_out[i] = arith_rule(10'(i));
+      table_out[5*i +: 5] = arith_rule(10'(i));
     return table_out;
   endfunction
 
@@ -214,8 +214,8 @@ module vdu_decode (
   logic [4:0] index_rule;
 
   assign memory_key = {eew_log, sew_log, lmul_code, nf};
-  assign unit_rule  = UNIT_TABLE[memory_key];
-  assign index_rule = INDEX_TABLE[memory_key];
+  assign unit_rule  = UNIT_TABLE[5*int'(memory_key) +: 5];
+  assign index_rule = INDEX_TABLE[5*int'(memory_key) +: 5];
 
   logic       mem_legal;
   logic [3:0] mem_count;
@@ -260,7 +260,7 @@ module vdu_decode (
   logic       arith_ok;
   logic [3:0] arith_count;
 
-  assign arith_rule_out = ARITH_TABLE[{arith_class, is_opf, sew_log, lmul_code}];
+  assign arith_rule_out = ARITH_TABLE[5*int'({arith_class, is_opf, sew_log, lmul_code}) +: 5];
 
   always_comb begin
     if (arith_class == CLASS_X) begin

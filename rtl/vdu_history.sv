@@ -307,10 +307,18 @@ module vdu_history (
   end
 
   always_ff @(posedge clk) begin
-    seq_rsp_pending <= seq_read_word[vdu_pkg::HIST_PEND];
+    if (rst_port) begin
+      seq_rsp_pending <= 1'b0;
+      lsu_rsp_pending <= 1'b0;
+    end else begin
+      seq_rsp_pending <= seq_read_valid & seq_read_word[vdu_pkg::HIST_PEND];
+      lsu_rsp_pending <= lsu_read_valid & lsu_read_word[vdu_pkg::HIST_PEND];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     seq_rsp_vtype   <= seq_read_word[8:0];
     seq_rsp_vl      <= seq_read_word[17:9];
-    lsu_rsp_pending <= lsu_read_word[vdu_pkg::HIST_PEND];
     lsu_rsp_vtype   <= lsu_read_word[8:0];
     lsu_rsp_vl      <= lsu_read_word[17:9];
   end

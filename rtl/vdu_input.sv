@@ -100,7 +100,7 @@ module vdu_input (
   // ------------------------------------------------------------------------
   // Predecode on the way into the queue
   // ------------------------------------------------------------------------
-  entry_t port_entry [2];
+  entry_t [1:0] port_entry;
 
   vdu_predecode u_predecode0 (
     .insn   (port_slot0.insn),
@@ -127,7 +127,7 @@ module vdu_input (
   // ------------------------------------------------------------------------
   // Skid queue, entries 0 and 1 are the stage D slots
   // ------------------------------------------------------------------------
-  entry_t           queue [DEPTH];
+  entry_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0] queue_dead;
   logic [2:0] queue_count;
   logic [1:0] take_count;
@@ -137,7 +137,7 @@ module vdu_input (
   assign base       = queue_count - {1'b0, take_count};
 
   // Sources in shift order: the queue shifted by the take count, then the port slots
-  entry_t           next_entry [DEPTH];
+  entry_t [DEPTH-1:0] next_entry;
   logic [DEPTH-1:0] next_dead;
   logic [DEPTH-1:0] next_load;
   logic [DEPTH+1:0] source_kill;
