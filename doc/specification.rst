@@ -44,7 +44,7 @@ clock.
    stage  unit                     work
    =====  =======================  ===============================================================
    P      input stage              ``disp_`` port registers
-   I      input stage              four-entry skid buffer, configuration packets applied at its head
+   I      input stage              six-entry skid buffer, configuration packets applied at its head
    D      decode and tracker       both slots decoded against the speculative vtype, slot 1 sees a
                                    vset in slot 0, up to two versions allocated, queue positions
                                    assigned, in-flight table written
@@ -71,10 +71,12 @@ because either would add a stage.
 3.1 Input stage
 ---------------
 
-The ``disp_`` ports are registered and then written into a skid buffer of four
+The ``disp_`` ports are registered and then written into a skid buffer of six
 entries. ``disp_ready`` is computed from the buffer's occupancy after the
-current cycle and registered, so it is high only when two more entries are
-free. Configuration packets are applied when they reach the head of the buffer
+current cycle and registered. It stays high while that occupancy, plus the two
+slots that may already sit in the port register, is at most four, so the two
+transfers that can arrive before a low ``disp_ready`` takes effect always find
+room. Configuration packets are applied when they reach the head of the buffer
 and are never passed to decode.
 
 3.2 Decode and configuration tracker
