@@ -20,7 +20,11 @@ after placement have not been run yet. Runs use 8 threads.
    01   552421f  trial global route  -76,708    -336,172,064    not run  0         not run  not kept
    02   552421f  trial global route  -1.6       -1.6            not run  0         not run  12,345
    03   f749f4e  trial global route  -24.1      -529.7          not run  0         not run  12,353
+   04   0cbcf0a  detailed placement  +48.0      0               not run  not run   not run  12,349
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst`` and
-``03-trial-placement.rst``.
+``03-trial-placement.rst``. Run 04 is the CI flow from a clean checkout after
+the read ports' pending flags gained a reset and the RTL took packed forms;
+its figures are from placement parasitics only (55,516 cells, 46.07%
+utilization, SLVT 17.5%), and it decided nothing new.
