@@ -22,7 +22,7 @@ ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan place congestion cts route final early check-floorplan \
+.PHONY: synth floorplan place cts route final congestion cts route final early check-floorplan \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -81,9 +81,15 @@ congestion: $(BUILD)/place.odb
 # Later stages
 # --------------------------------------------------------------------------
 
-cts route final:
-	@echo "make $@: this stage is not written yet; the flow ends at placement"
-	@exit 1
+$(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,route,cts,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,final,route))
+
+cts: $(BUILD)/cts.odb
+
+route: $(BUILD)/route.odb
+
+final: $(BUILD)/final.odb
 
 # --------------------------------------------------------------------------
 # Checks

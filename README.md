@@ -15,8 +15,9 @@ two-port macros, floorplanned around its micro-op queue crossbar.
 
 <img src="runs/03-place.png" alt="placed block, run 03" width="280">
 
-The block is **not signed off**. The flow ends at detailed placement; clock
-tree, routing, GDS and the whole sign-off run are not built yet.
+The block is **not signed off**. The flow runs through the clock tree and
+global routing; detailed routing has not yet finished, so there is no GDS and
+no whole sign-off run.
 
 ## Targets
 
@@ -25,7 +26,7 @@ run or commit that gave it.
 
 | target | value | measured | from |
 |---|---|---|---|
-| core clock | 800 MHz, setup and hold met | setup +43 ps after placement, -24 ps after a trial global route; hold not run | run 03 (f749f4e) |
+| core clock | 800 MHz, setup and hold met | after clock tree and global route: setup +12.8 ps at SS, hold +19.2 ps at SS and +5.5 ps at FF; not routed or extracted | run 05 (f749f4e) |
 | SLVT cells | at most 32% of cells | 17.9% of placed cells | run 03 (f749f4e) |
 | starting utilization | 46% | 46.01% | run 03 (f749f4e) |
 | static IR drop | 3% per rail | not run | |
@@ -49,18 +50,25 @@ The project's sign-off is the machine's `signoff` command with
 The project's own checks are `scripts/check_floorplan.tcl` (utilization, keep-out,
 pins by edge, macro rows and orientation, routing layers, scan flops, SLVT
 share), which fails on four damaged copies of the placed database
-(`make test-check-floorplan`), and the bench's dequeue-latency and throughput
-figures. The scan shift simulation, the four-state reset simulation and the
-per-bank read-path slack table come with the routed database.
+(`make test-check-floorplan`); `scripts/fourstate.sh`, an Icarus simulation in
+which no control output may be unknown after reset, which fails on two RTL
+copies without a reset (`make test-fourstate`); `scripts/dequeue_stages.tcl`,
+which finds four register stages from request to output register for every
+bank of the placed netlist and fails on a flop added before or after a macro
+(`make test-dequeue-stages`); and the bench's dequeue-latency and throughput
+figures. The scan shift simulation and the per-bank read-path slack table come
+with the stitched chains and the routed database. The block has one level, so
+flat timing is the level's own timing.
 
 ## Test
 
     make -j2 ci
 
 This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants`
-beside synthesis and the layout flow through detailed placement, then
-`signoff run --early` on the placed database, the floorplan check and its
-fault cases. From a clean checkout it took 29 minutes. The layout stops on an
+and the four-state simulation beside synthesis and the layout flow through
+detailed placement, then `signoff run --early` on the placed database, the
+floorplan and dequeue-stage checks and every check's fault cases. From a clean
+checkout it took 33 minutes. The layout stops on an
 unconnected supply (`check_power_grid` in the grid stage) and on an illegal
 placement (`check_placement`), and the early sign-off run fails on an
 unconstrained endpoint or a constraint that matches nothing.
@@ -73,8 +81,13 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make floorplan` | outline, macros, pins, keep-out, taps, power grid, scan flops |
 | `make place` | global and detailed placement, `build/vdu/place.odb` |
 | `make congestion` | trial global route of the placed database |
+| `make cts` | clock tree with the macros tapped from the register tree, repair at SS and FF |
+| `make route` | global route, repair, detailed route |
+| `make final` | fill, final database, DEF, netlist and GDS |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan check |
+| `make fourstate` | four-state reset simulation in Icarus |
+| `make dequeue-stages` | register stages of the dequeue path in the placed netlist |
 | `make picture` | layout picture of the placed database |
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
