@@ -41,10 +41,10 @@ The project's sign-off is the machine's `signoff` command with
 
 | check | result | commit |
 |---|---|---|
-| lock, design, bench | pass, twelve runs | 1d725f8 |
-| mutants | pass; survivors are an unused table lookup in the decoder for an illegal vtype, a reserved micro-op bit and a reset value that no port sees | 1d725f8 |
+| lock, design, bench | pass, twelve runs | 0cbcf0a |
+| mutants | pass; the survivors are a reserved micro-op bit that is always zero and the cracker's reset value of its free count, which no port sees | 0cbcf0a |
 | coverage | pass, 3 points not reached | f749f4e |
-| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | f749f4e |
+| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | 0cbcf0a |
 | layout, decks, timing, power, ir | not run: no routed database | |
 
 The project's own checks are `scripts/check_floorplan.tcl` (utilization, keep-out,
