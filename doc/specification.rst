@@ -93,7 +93,13 @@ and pending flags and its queue boundary, the position below which every
 micro-op of the version lies. Stage D assigns queue positions from a running
 counter, so the position of every instruction is known before it reaches the
 cracker. The in-flight table holds the ROB tag and first position of every
-unretired instruction with micro-ops (64 entries), in program order.
+unretired instruction with micro-ops (64 entries), in program order. Its room
+for stage D comes from registers: each cycle records whether the four slots
+from the tail are free, and the next cycle selects two of them by the number
+of entries just written. A slot freed by retire or flush is seen one cycle
+late, and there is no room in the cycle after a flush moves the tail. This
+takes the tail pointer's 64-way select off stage D's stall path, which was the
+worst setup path of layout runs 03 and 05.
 
 3.3 Cracker
 -----------

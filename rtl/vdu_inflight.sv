@@ -36,14 +36,50 @@ module vdu_inflight (
   logic [5:0]         head;
   logic [5:0]         tail;
   logic [5:0]         tail_next_slot;
+  logic [ENTRIES-1:0] flushed;
 
   assign tail_next_slot = tail + 6'd1;
+
+  logic [5:0] write_count;
+
+  assign write_count = {5'd0, write_valid[0]} + {5'd0, write_valid[1]};
 
   // ------------------------------------------------------------------------
   // Room for stage D
   // ------------------------------------------------------------------------
-  assign room[0] = ~entry_valid[tail];
-  assign room[1] = ~entry_valid[tail] & ~entry_valid[tail_next_slot];
+  // Room is taken from registers, so the tail pointer's 64-way select stays
+  // off stage D's stall path (the worst setup path of layout runs 03 and
+  // 05). Each cycle registers whether the four slots from the tail are free.
+  // Next cycle's tail lies 0, 1 or 2 slots on, after this cycle's writes,
+  // so next cycle's room is a 3-way select of those four. Slots that retire
+  // or flush in this cycle show as free one cycle late, and for one cycle
+  // after a flush moves the tail there is no room: both only stall early.
+  logic [3:0] slot_free;
+  logic [1:0] ahead;
+  logic       tail_moved;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_free  <= 4'b1111;
+      ahead      <= 2'd0;
+      tail_moved <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++)
+        slot_free[k] <= ~entry_valid[6'(tail + 6'(k))];
+      ahead      <= write_count[1:0];
+      tail_moved <= |flushed;
+    end
+  end
+
+  always_comb begin
+    case (ahead)
+      2'd0:    room = {slot_free[0] & slot_free[1], slot_free[0]};
+      2'd1:    room = {slot_free[1] & slot_free[2], slot_free[1]};
+      default: room = {slot_free[2] & slot_free[3], slot_free[2]};
+    endcase
+    if (tail_moved)
+      room = 2'b00;
+  end
 
   // ------------------------------------------------------------------------
   // Entry writes
@@ -109,7 +145,6 @@ module vdu_inflight (
   // ------------------------------------------------------------------------
   // Flush: younger entries form a run that ends at the tail
   // ------------------------------------------------------------------------
-  logic [ENTRIES-1:0] flushed;
   logic [ENTRIES-1:0] first_flushed;
   logic [5:0]         first_index;
   logic [10:0]        first_pos;
@@ -136,9 +171,6 @@ module vdu_inflight (
   // ------------------------------------------------------------------------
   // Pointers and valid bits
   // ------------------------------------------------------------------------
-  logic [5:0] write_count;
-
-  assign write_count = {5'd0, write_valid[0]} + {5'd0, write_valid[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
