@@ -22,7 +22,8 @@ ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts route final congestion cts route final early check-floorplan \
+.PHONY: synth floorplan place cts route final congestion early check-floorplan signoff checks-final \
+        check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -64,7 +65,8 @@ $(eval $(call stage,taps,keepout))
 $(eval $(call stage,grid,taps))
 $(eval $(call stage,scan,grid))
 $(eval $(call stage,global,scan,flow/timing.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,place,global,flow/timing.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,chains,global))
+$(eval $(call stage,place,chains,flow/timing.tcl constraints/vdu_func.sdc))
 
 floorplan: $(BUILD)/scan.odb
 
@@ -82,10 +84,13 @@ congestion: $(BUILD)/place.odb
 # --------------------------------------------------------------------------
 
 $(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,route,cts,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,groute,cts,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,route,groute,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,final,route))
 
 cts: $(BUILD)/cts.odb
+
+groute: $(BUILD)/groute.odb
 
 route: $(BUILD)/route.odb
 
@@ -97,7 +102,7 @@ final: $(BUILD)/final.odb
 
 # Constraints and taps on the placed design
 early: $(BUILD)/place.odb
-	signoff run signoff/vdu.toml --early $(BUILD)/place.odb
+	signoff run signoff/vdu.toml --early $(BUILD)/place.odb --out build/signoff/early
 
 CHECK_ENV = CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb
 
@@ -106,7 +111,7 @@ check-floorplan: $(BUILD)/place.odb
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on each damaged copy of the placed database.
-FAULTS = macro pin keepout slvt
+FAULTS = macro pin keepout slvt chain
 
 test-check-floorplan: $(BUILD)/place.odb
 	@for fault in $(FAULTS); do \
@@ -156,6 +161,51 @@ picture: $(BUILD)/place.odb
 	python3 scripts/layout_picture.py $(BUILD)/place.boxes $(BUILD)/place.png 3.0
 
 # --------------------------------------------------------------------------
+# Read-path slack per queue bank
+# --------------------------------------------------------------------------
+
+# The sign-off SPEF of each corner comes in BANK_SLACK_SPEF_SLOW and
+# BANK_SLACK_SPEF_FAST. Without them the table rests on placement parasitics.
+BANK_SLACK_DB  ?= $(BUILD)/final.odb
+BANK_SLACK_OUT ?= build/bank_slack
+
+bank-slack: $(BANK_SLACK_DB)
+	@mkdir -p $(BANK_SLACK_OUT)
+	@$(STAGE_ENV) BANK_SLACK_DB=$(BANK_SLACK_DB) BANK_SLACK_OUT=$(BANK_SLACK_OUT) \
+	  BANK_SLACK_SPEF_SLOW=$(BANK_SLACK_SPEF_SLOW) BANK_SLACK_SPEF_FAST=$(BANK_SLACK_SPEF_FAST) \
+	  $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/bank_slack.tcl \
+	  > $(BANK_SLACK_OUT)/bank_slack.log 2>&1; status=$$?; \
+	  sed -n '/^Read-path slack per queue bank/,$$p' $(BANK_SLACK_OUT)/bank_slack.log; \
+	  grep -q '^Read-path slack per queue bank' $(BANK_SLACK_OUT)/bank_slack.log || tail -n 5 $(BANK_SLACK_OUT)/bank_slack.log; \
+	  [ $$status -eq 0 ] && tail -n 1 $(BANK_SLACK_OUT)/bank_slack.log | grep -qx 'BANK SLACK PASS'
+
+# The check must fail on a bank without macros, one with its read data
+# unconnected, and one whose read data misses a constraint.
+test-bank-slack: $(BUILD)/place.odb
+	$(STAGE_ENV) OPENROAD=$(OPENROAD) tests/cases/bank_slack_faults.sh $(BUILD)/place.odb
+
+# --------------------------------------------------------------------------
+# Sign-off: the command on the final database, then the project's own checks
+# --------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff/vdu
+
+signoff: $(BUILD)/final.odb
+	signoff run signoff/vdu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	  status=$$?; $(MAKE) -k checks-final || status=1; exit $$status
+
+# Every own check on the final database and netlist
+checks-final: $(BUILD)/final.odb
+	$(MAKE) -k check-final fourstate scan-shift dequeue-final
+
+check-final: $(BUILD)/final.odb
+	CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb CHECK_PLACED_DB=$(BUILD)/final.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+dequeue-final: $(BUILD)/final.odb
+	DEQUEUE_DB=$(BUILD)/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/dequeue_stages.tcl
+
+# --------------------------------------------------------------------------
 # Continuous integration: run with make -j2 ci
 # --------------------------------------------------------------------------
 
@@ -172,6 +222,7 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) test-check-floorplan
 	$(MAKE) dequeue-stages
 	$(MAKE) test-dequeue-stages
+	$(MAKE) test-bank-slack
 
 clean-layout:
 	rm -f $(BUILD)/*.odb

@@ -48,77 +48,108 @@ clock_tree_synthesis \
 # Macro clock taps
 # --------------------------------------------------------------------------
 
-# Clock gates on the free-running tree and the nets that feed them, found
-# from the clock port through the tree buffers
+# The macros need 50 ps of hold on every input at every corner, and give
+# read data 218 ps after their clock. Clocked at the flops' mean, nearly
+# every input needed hold buffers (about 4,000 of 4,643 in run 05). Clocked
+# earlier by more than that hold, the inputs meet hold from the flops'
+# clock-to-output alone, the read data still arrive far past the flops'
+# hold, and the inputs keep most of their setup slack (over 400 ps in run
+# 05). The lead is set at the fast corner, where hold binds, and the slow
+# corner's lead is then larger.
+set macro_lead 55e-12
+
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+set macros {fakeregfile_64x64 fakeregfile_32x46}
+proc flop_mean {macros corner} {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] clk] {
+    set total [expr {$total + [dict get $corners $corner]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+proc arrival {pin corner} {
+  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+}
+set target [expr {[flop_mean $macros fast] - $macro_lead}]
+
+# Nets of the free-running tree, with the fast arrival at their driver,
+# found from the clock port through the tree buffers. Gated nets are left
+# out, since the macros run on the free clock.
 set clock_port_net [[$block findBTerm clk] getNet]
 set pending [list $clock_port_net]
-set gates {}
+set feeds {}
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set latency 0.0
+    lassign [[$block findBTerm clk] getFirstPinLocation] found x y
+  } else {
+    set latency [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast]
+    lassign [[$driver getInst] getLocation] x y
+  }
+  lappend feeds [list $net $latency $x $y]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    set cell [[$inst getMaster] getName]
-    if {[string match BUF* $cell]} {
+    if {[string match BUF* [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* $cell]} {
-      lappend gates [list $inst $net]
     }
   }
 }
 
-# Each macro gets a buffer beside its clock pins, fed from the net of the
-# nearest clock gate. That point is about one gated subtree earlier than the
-# flops, so every macro starts early.
+# Each macro gets a buffer beside its clock pins, fed from the nearest tree
+# net whose arrival lies 12 to 45 ps ahead of the macro's target: the tap
+# buffer and its wire take about 12 ps at the fast corner.
 set taps {}
 set buffers 0
 dict for {inst iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best_distance -1
-  foreach gate $gates {
-    lassign [[lindex $gate 0] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set feed [lindex $gate 1]
+  foreach window {{12e-12 45e-12} {12e-12 1}} {
+    foreach feed $feeds {
+      lassign $feed net latency x y
+      set ahead [expr {$target - $latency}]
+      if {$ahead < [lindex $window 0] || $ahead > [lindex $window 1]} continue
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best_distance $distance
+        set chosen $net
+      }
     }
+    if {$best_distance >= 0} break
   }
+  if {$best_distance < 0} { error "cts: no tree net ahead of [$inst getName]" }
   set loads {}
   foreach iterm $iterms {
-    $iterm connect $feed
+    $iterm connect $chosen
     lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -net [$feed getName] -load_pins $loads \
+  insert_buffer -net [$chosen getName] -load_pins $loads \
     -buffer_cell BUFx12_ASAP7_75t_L -location $location \
     -buffer_name clkmacro_$buffers -net_name clkmacro_net_$buffers
   incr buffers
   dict set taps $inst [list [[[lindex $iterms 0] getNet] getFirstOutput] $location]
 }
 
-# Macro latency against the flops' mean at the slow corner. A macro more
-# than 12 ps early gets a further buffer ahead of its tap, one round at a
-# time. The port budgets are set against the built tree from here on.
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set macros {fakeregfile_64x64 fakeregfile_32x46}
+# A macro more than 10 ps ahead of its target gets a further buffer ahead
+# of its tap, one round at a time.
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  set total 0.0
-  set count 0
-  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] clk] {
-    set total [expr {$total + [dict get $corners slow]}]
-    incr count
-  }
-  set target [expr {$total / $count}]
+  set target [expr {[flop_mean $macros fast] - $macro_lead}]
   set early 0
   set report {}
   dict for {inst tap} $taps {
-    set pin [get_pins [$inst getName]/rclk]
-    set latency [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set latency [arrival [get_pins [$inst getName]/rclk] fast]
     lappend report [format %.0f [expr {($latency - $target) * 1e12}]]
-    if {$latency > $target - 12e-12} continue
+    if {$latency > $target - 10e-12} continue
     lassign $tap driver location
     insert_buffer -load_pins [get_pins [[$driver getInst] getName]/A] \
       -buffer_cell BUFx12_ASAP7_75t_L -location $location \
@@ -127,7 +158,8 @@ for {set round 0} {$round < 8} {incr round} {
     dict set taps $inst [list [[[[$driver getInst] findITerm A] getNet] getFirstOutput] $location]
     incr early
   }
-  puts [format "cts: round %d, flop mean %.1f ps, macros %s, %d delayed" $round [expr {$target * 1e12}] $report $early]
+  puts [format "cts: round %d, macro target %.1f ps at FF, macros against it %s, %d delayed" \
+    $round [expr {$target * 1e12}] $report $early]
   if {!$early} break
 }
 puts "cts: $buffers macro clock buffers"
@@ -161,6 +193,7 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_corners cts $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_port_registers cts $reports
 report_design_area
 
 write_db $::env(VDU_OUTPUT)

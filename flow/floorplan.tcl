@@ -40,15 +40,12 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth]  / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Starting utilization and outline. The core holds an even number of rows
-# and whole sites.
-set utilization 0.46
-set aspect      1.4
+# Outline, fixed at RTL freeze from a starting utilization of 46% at 1.4
+# tall to 1 wide (specification section 5). The core holds an even number
+# of rows and whole sites.
 set core_margin 2.16
-set core_area   [expr {($cell_area + $scan_extra + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area / $aspect)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / (2 * $row_height)) * 2 * $row_height}]
+set core_width  136.890
+set core_height 191.700
 set die_width   [expr {$core_width  + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -285,13 +285,73 @@ if {[llength $plain] || [llength $unconnected] || !$flops} {
   pass "scan: all $flops flops are scan flops"
 }
 
+# Scan chains: from each scan_in through buffers and flops to its scan_out
+set chain_count 16
+proc chain_next {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set on_chain [dict create]
+set lengths {}
+set chain_faults {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} { lappend chain_faults "scan_in\[$k\] missing"; continue }
+  set net [$port getNet]
+  set length 0
+  while 1 {
+    set next [chain_next $net]
+    if {[llength $next] != 1} { lappend chain_faults "chain $k forks or ends after $length flops"; break }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$k\]"} { lappend chain_faults "chain $k ends at [$object getName]" }
+      break
+    }
+    if {[dict exists $on_chain [$object getName]]} { lappend chain_faults "chain $k meets [$object getName] again"; break }
+    dict set on_chain [$object getName] $k
+    incr length
+    set net [[$object findITerm QN] getNet]
+    if {$net eq "NULL"} { lappend chain_faults "chain $k ends at an open QN"; break }
+  }
+  lappend lengths $length
+}
+set off_chain [expr {$flops - [dict size $on_chain]}]
+if {$off_chain} { lappend chain_faults "$off_chain scan flops on no chain" }
+if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  lappend chain_faults "lengths $lengths differ by more than one"
+}
+if {[llength $chain_faults]} {
+  fail "chains: [join [lrange $chain_faults 0 3] {; }]"
+} else {
+  pass "chains: $chain_count chains of [join [lsort -unique -integer $lengths] { or }] flops cover all $flops"
+}
+
 # SLVT share of the standard cells
 set slvt_limit 32.0
 set cells 0
 set slvt  0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt

@@ -4,7 +4,7 @@
 
 # FAULT names the damage: a queue macro turned upright, a west pin moved to
 # the north edge, a cell pushed into the monitor keep-out, or every cell
-# with an SLVT twin swapped to it.
+# with an SLVT twin swapped to it, or one flop taken off its scan chain.
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -48,6 +48,21 @@ switch $::env(FAULT) {
       incr swapped
     }
     puts "slvt: $swapped cells swapped"
+  }
+  chain {
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      set qn [[$inst findITerm QN] getNet]
+      set si [[$inst findITerm SI] getNet]
+      foreach iterm [$qn getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SI" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+        $iterm disconnect
+        $iterm connect $si
+        puts "chain: [[$iterm getInst] getName] now follows the flop before [$inst getName]"
+        break
+      }
+      break
+    }
   }
   default {
     error "unknown fault $::env(FAULT)"

@@ -1,0 +1,44 @@
+# ==========================================================================
+# groute.tcl  Global route and repair
+# ==========================================================================
+
+source [file dirname [info script]]/load.tcl
+set ::clock_tree_built 1
+source [file dirname [info script]]/corners.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+# Same reserve as the trial route after placement, which closed with no
+# overflow. The route stops on overflow.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -verbose -congestion_report_file $reports/route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_corners groute_unrepaired $reports
+
+# --------------------------------------------------------------------------
+# Repair on global-route parasitics
+# --------------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_corners groute $reports
+
+# The technology LEF has no antenna rules, so this check finds nothing to
+# repair unless the rules are added.
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $::env(VDU_OUTPUT)
