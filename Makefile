@@ -185,6 +185,25 @@ test-bank-slack: $(BUILD)/place.odb
 	$(STAGE_ENV) OPENROAD=$(OPENROAD) tests/cases/bank_slack_faults.sh $(BUILD)/place.odb
 
 # --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+
+# Netlist of the placed database, with the chains stitched
+$(BUILD)/place.v: $(BUILD)/place.odb scripts/netlist.tcl
+	NETLIST_DB=$(BUILD)/place.odb NETLIST_OUT=$@ $(OPENROAD) -no_init -no_splash -exit scripts/netlist.tcl
+
+SCAN_NETLIST ?= $(BUILD)/final.v
+
+scan-shift: $(SCAN_NETLIST)
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# The check must fail on each damaged copy of the netlist.
+test-scan-shift: $(SCAN_NETLIST)
+	tests/cases/scan_shift_faults.sh $(SCAN_NETLIST)
+
+$(BUILD)/final.v: $(BUILD)/final.odb
+
+# --------------------------------------------------------------------------
 # Sign-off: the command on the final database, then the project's own checks
 # --------------------------------------------------------------------------
 
@@ -223,6 +242,7 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) dequeue-stages
 	$(MAKE) test-dequeue-stages
 	$(MAKE) test-bank-slack
+	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
 clean-layout:
 	rm -f $(BUILD)/*.odb

@@ -35,13 +35,13 @@ fails if the fault comes back. Bench runs are named by their plusargs.
    R4    ``disp_ready`` stayed high for cycles      medium    Port registers take the reset one stage ahead  ``test=reset``
          after the input stage entered reset.                 of the units; ``disp_ready`` falls in the
                                                               first cycle of the input stage's reset.
-   R5    Scan shift wrote and read the macros at    medium    The macro wrappers hold both enables low       scan shift simulation through
-         random.                                              while ``scan_en`` is high.                     every chain (not yet built)
+   R5    Scan shift wrote and read the macros at    medium    The macro wrappers hold both enables low       ``make scan-shift``: no macro
+         random.                                              while ``scan_en`` is high.                     enable in 1,648 shift cycles
    R6    A fault-only-first load trimmed vl, but    high      The load allocates a version with a            ``test=ff``
          younger instructions and ``csr_`` kept               provisional vl, made final by the load-store
          the vset's vl.                                       unit's report.
    R7    A read-address or read-data register       high      No register between the request register and   ``test=dequeue``; register stages
-         beside each bank made dequeue five or                the macro address pins, or between macro data  of the netlist (not yet built)
+         beside each bank made dequeue five or                the macro address pins, or between macro data  of the netlist (``make dequeue-stages``)
          six cycles.                                          and the row register.
    R8    32 credits over an 8-cycle loop gave       high      The counter issues the sequencer's whole       ``test=workload``
          four micro-ops per cycle only at every               buffer of 48.

@@ -76,7 +76,8 @@ below by edge. Slot ``k`` of a two-slot bus occupies bits ``[W*k +: W]``.
 The edges are west (``disp_``, ``csr_``), north (``rob_``, ``clk``,
 ``rst_n``), east (``uop_``, ``seq_``) and south (``lsu_``, ``scan_``).
 ``scan_out`` is driven low in the RTL and connected to the chains after
-placement. ``scan_en`` is held low in functional operation.
+placement. ``scan_en`` is held low in functional operation. Chain lengths and
+the inversion along each chain are given in the specification, section 7.1.
 
 1.1 Encodings on the ports
 --------------------------

@@ -235,6 +235,30 @@ typical view. Every register group with an enable is clock-gated through the
 ``clock_gate`` wrapper on the kit's ICG cell, whose test enable is ``scan_en``.
 Every flip-flop is a scan flip-flop, on one of 16 chains.
 
+7.1 Scan chains
+---------------
+
+Synthesis maps every flip-flop to DFFHQN, which the scan stage replaces by the
+SDFH flip-flop of the same drive and Vt. After global placement the flip-flops
+are sorted by x into 16 vertical strips of equal count, and chain k runs up
+the west half of strip k and down its east half, so that it starts and ends
+near ``scan_in[k]`` and ``scan_out[k]`` in the south edge's central gap. Each
+port has a buffer beside it. In shift every clock gate passes the clock and
+both macro enables are held low.
+
+SDFH has only an inverted output, so each flip-flop inverts. ``scan_out[k]``
+gives the bit shifted into ``scan_in[k]`` L cycles earlier, inverted when L is
+odd. The lengths below are those of the current netlist (9,084 flip-flops).
+
+.. table:: Chain lengths
+
+   ================================  ======  ========
+   chains                            length  inverted
+   ================================  ======  ========
+   0, 4, 8, 12                       567     yes
+   the other twelve                  568     no
+   ================================  ======  ========
+
 8 Floorplan
 ===========
 
