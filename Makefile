@@ -22,7 +22,7 @@ ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts route final congestion early check-floorplan signoff checks-final \
+.PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
         test-check-floorplan clean-layout
 
@@ -86,13 +86,16 @@ congestion: $(BUILD)/place.odb
 $(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,groute,cts,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,route,groute,flow/corners.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,final,route))
+$(eval $(call stage,eco,route,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,final,eco))
 
 cts: $(BUILD)/cts.odb
 
 groute: $(BUILD)/groute.odb
 
 route: $(BUILD)/route.odb
+
+eco: $(BUILD)/eco.odb
 
 final: $(BUILD)/final.odb
 
@@ -154,11 +157,13 @@ test-dequeue-stages: $(BUILD)/place.odb
 	done
 	@echo "dequeue_stages caught every fault"
 
-# Layout picture of the placed database
-picture: $(BUILD)/place.odb
-	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/place.boxes \
+# Layout picture of a database, the placed one by default
+PICTURE ?= place
+
+picture: $(BUILD)/$(PICTURE).odb
+	PICTURE_DB=$(BUILD)/$(PICTURE).odb PICTURE_BOXES=$(BUILD)/$(PICTURE).boxes \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_dump.tcl > $(LOGS)/picture.log 2>&1
-	python3 scripts/layout_picture.py $(BUILD)/place.boxes $(BUILD)/place.png 3.0
+	python3 scripts/layout_picture.py $(BUILD)/$(PICTURE).boxes $(BUILD)/$(PICTURE).png 3.0
 
 # --------------------------------------------------------------------------
 # Read-path slack per queue bank
@@ -231,7 +236,7 @@ dequeue-final: $(BUILD)/final.odb
 ci: ci-function ci-layout
 
 ci-function:
-	signoff run signoff/vdu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) fourstate
 	$(MAKE) test-fourstate
 
