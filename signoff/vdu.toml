@@ -2,8 +2,12 @@
 # vdu.toml  Sign-off configuration of the VDU block
 # ==========================================================================
 
-include = "signoff/vdu.limits.toml"
-design  = "design.json"
+include  = "signoff/vdu.limits.toml"
+design   = "design.json"
+
+# About 65,000 cells after repair and 20 macros: every tool gets three times
+# its default time-out.
+patience = 3
 
 [files]
 synth = "build/vdu/synth.v"

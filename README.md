@@ -78,20 +78,26 @@ unconstrained endpoint or a constraint that matches nothing.
 | target | result |
 |---|---|
 | `make synth` | ORFS synthesis, `build/vdu/synth.v` and `synth.odb` |
-| `make floorplan` | outline, macros, pins, keep-out, taps, power grid, scan flops |
-| `make place` | global and detailed placement, `build/vdu/place.odb` |
+| `make floorplan` | frozen outline, macros, pins, keep-out, taps, power grid, scan flops |
+| `make place` | global placement, 16 scan chains stitched by location, repair and detailed placement |
 | `make congestion` | trial global route of the placed database |
-| `make cts` | clock tree with the macros tapped from the register tree, repair at SS and FF |
-| `make route` | global route, repair, detailed route |
+| `make cts` | clock tree, macros tapped ahead of the flops, repair at SS and FF |
+| `make groute` | global route and repair on its parasitics |
+| `make route` | detailed route |
+| `make eco` | repair on extracted parasitics of the routed database, with the changed nets routed again |
 | `make final` | fill, final database, DEF, netlist and GDS |
+| `make signoff` | everything above, the whole `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan check |
+| `make check-floorplan` | the floorplan check on the placed database (`check-final` on the final one) |
 | `make fourstate` | four-state reset simulation in Icarus |
+| `make scan-shift` | shift through every chain of the final netlist (`SCAN_NETLIST` names another) |
 | `make dequeue-stages` | register stages of the dequeue path in the placed netlist |
-| `make picture` | layout picture of the placed database |
+| `make bank-slack` | per-bank read-path slack table of the final database |
+| `make picture` | layout picture of the placed database (`PICTURE=eco` for the routed one) |
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
-inputs changed. `THREADS` (default 8) is the thread count of every stage.
+inputs changed. `THREADS` (default 8) is the thread count of every stage; the
+router is fixed at 8 threads so that a rerun gives the same wires.
 
 ## Tools
 
@@ -109,8 +115,8 @@ GNU make.
 | `model/` | transaction-level reference model, the bench's scoreboard |
 | `constraints/` | one SDC per mode, `func` and `shift` |
 | `flow/` | ORFS synthesis settings and the layout stages |
-| `scripts/` | floorplan check and layout picture |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | interface, specification and design review |
-| `runs/` | table and records of the layout runs |
-| `tests/cases/` | damaged databases for the floorplan check |
+| `scripts/` | the project's own checks and the layout picture |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `doc/` | interface, specification, design review and integration notes |
+| `runs/` | table and records of the layout runs, and the recorded sign-off figures |
+| `tests/cases/` | damaged inputs for each of the project's own checks |
