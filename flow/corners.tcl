@@ -26,13 +26,14 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN
 # ::clock_tree_built is set.
 #
 # The flow frees scan_en, which the functional SDC holds low, so the chain
-# paths (SI pins) are timed and repaired beside the functional ones; the
-# shift mode's 10 ns period leaves their setup far met, while their hold is
-# the same at any period. Sign-off times each mode with its own SDC.
+# paths (SI pins) get hold repair beside the functional ones. Hold does not
+# depend on the period. Setup from scan_en is left to the shift mode's 10 ns
+# period, so the flow drops it. Sign-off times each mode with its own SDC.
 set ::func_sdc [file normalize [file dirname [info script]]/../constraints/vdu_func.sdc]
 proc read_flow_sdc {} {
   read_sdc $::func_sdc
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 read_flow_sdc
 

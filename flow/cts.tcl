@@ -104,63 +104,87 @@ while {[llength $pending]} {
   }
 }
 
-# Each macro gets a buffer beside its clock pins, fed from the nearest tree
-# net whose arrival lies 12 to 45 ps ahead of the macro's target: the tap
-# buffer and its wire take about 12 ps at the fast corner.
-set taps {}
+# Each macro gets a buffer beside its clock pins, fed at first from the
+# nearest tree net whose arrival lies 12 to 45 ps ahead of the macro's
+# target. Buffers are made in the database, because insert_buffer stops
+# (EST-0104) once nets have changed under estimated parasitics.
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
 set buffers 0
-dict for {inst iterms} $macro_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best_distance -1
-  foreach window {{12e-12 45e-12} {12e-12 1}} {
-    foreach feed $feeds {
-      lassign $feed net latency x y
-      set ahead [expr {$target - $latency}]
-      if {$ahead < [lindex $window 0] || $ahead > [lindex $window 1]} continue
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best_distance $distance
-        set chosen $net
-      }
-    }
-    if {$best_distance >= 0} break
-  }
-  if {$best_distance < 0} { error "cts: no tree net ahead of [$inst getName]" }
-  set loads {}
-  foreach iterm $iterms {
-    $iterm connect $chosen
-    lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-  insert_buffer -net [$chosen getName] -load_pins $loads \
-    -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-    -buffer_name clkmacro_$buffers -net_name clkmacro_net_$buffers
-  incr buffers
-  dict set taps $inst [list [[[lindex $iterms 0] getNet] getFirstOutput] $location]
+proc macro_buffer {input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::buffer_master clkmacro_$::buffers]
+  incr ::buffers
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
-# A macro more than 10 ps ahead of its target gets a further buffer ahead
-# of its tap, one round at a time.
-for {set round 0} {$round < 8} {incr round} {
+proc nearest_feed {feeds x0 y0 low high} {
+  set best_distance -1
+  set chosen NULL
+  foreach feed $feeds {
+    lassign $feed net latency x y
+    set ahead [expr {$::target - $latency}]
+    if {$ahead < $low || $ahead > $high} continue
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set chosen $net
+    }
+  }
+  return $chosen
+}
+
+set taps {}
+dict for {inst iterms} $macro_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set feed [nearest_feed $feeds $pin_x $pin_y 12e-12 45e-12]
+  if {$feed eq "NULL"} { set feed [nearest_feed $feeds $pin_x $pin_y 12e-12 1] }
+  if {$feed eq "NULL"} { error "cts: no tree net ahead of [$inst getName]" }
+  set clock_net [odb::dbNet_create $block clkmacro_net_[$inst getName]]
+  $clock_net setSigType CLOCK
+  foreach iterm $iterms { $iterm connect $clock_net }
+  set tap [macro_buffer $feed $clock_net $pin_x $pin_y]
+  dict set taps $inst [list $tap [$feed getName]]
+}
+
+# Rounds against the target: a macro more than 10 ps late moves its tap to
+# the nearest tree net earlier by its lateness, and one more than 10 ps early
+# gets a further buffer ahead of its tap.
+for {set round 0} {$round < 6} {incr round} {
+  detailed_placement
   estimate_parasitics -placement
   set target [expr {[flop_mean $macros fast] - $macro_lead}]
-  set early 0
+  set moved 0
   set report {}
   dict for {inst tap} $taps {
-    set latency [arrival [get_pins [$inst getName]/rclk] fast]
-    lappend report [format %.0f [expr {($latency - $target) * 1e12}]]
-    if {$latency > $target - 10e-12} continue
-    lassign $tap driver location
-    insert_buffer -load_pins [get_pins [[$driver getInst] getName]/A] \
-      -buffer_cell BUFx12_ASAP7_75t_L -location $location \
-      -buffer_name clkmacro_$buffers -net_name clkmacro_net_$buffers
-    incr buffers
-    dict set taps $inst [list [[[[$driver getInst] findITerm A] getNet] getFirstOutput] $location]
-    incr early
+    lassign $tap buffer feed_name
+    set offset [expr {[arrival [get_pins [$inst getName]/rclk] fast] - $target}]
+    lappend report [format %.0f [expr {$offset * 1e12}]]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    lassign [$buffer getLocation] x y
+    if {$offset > 10e-12} {
+      set latency [lindex [lsearch -inline -index 0 $feeds $feed] 1]
+      set ahead [expr {$target - $latency + $offset}]
+      set earlier [nearest_feed $feeds $x $y $ahead [expr {$ahead + 30e-12}]]
+      if {$earlier eq "NULL"} continue
+      $input disconnect
+      $input connect $earlier
+      incr moved
+    } elseif {$offset < -10e-12} {
+      set delayed [odb::dbNet_create $block clkmacro_delay_$::buffers]
+      $delayed setSigType CLOCK
+      $input disconnect
+      $input connect $delayed
+      macro_buffer $feed $delayed $x $y
+      incr moved
+    }
   }
-  puts [format "cts: round %d, macro target %.1f ps at FF, macros against it %s, %d delayed" \
-    $round [expr {$target * 1e12}] $report $early]
-  if {!$early} break
+  puts [format "cts: round %d, macro target %.1f ps at FF, macros against it %s, %d moved" \
+    $round [expr {$target * 1e12}] $report $moved]
+  if {!$moved} break
 }
 puts "cts: $buffers macro clock buffers"
 
