@@ -20,7 +20,11 @@ ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
                DONT_USE_CELLS="$(DONT_USE)" $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
 RTL         ?= $(sort $(wildcard rtl/*.sv))
-STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR)
+# A first pass can stop the router early (DROUTE_ITERATIONS=1) and build the
+# final database from the routed one without the ECO (FINAL_FROM=route).
+DROUTE_ITERATIONS ?= 64
+FINAL_FROM        ?= eco
+STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS)
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
@@ -87,7 +91,7 @@ $(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,groute,cts,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,route,groute,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,eco,route,flow/corners.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,final,eco))
+$(eval $(call stage,final,$(FINAL_FROM)))
 
 cts: $(BUILD)/cts.odb
 

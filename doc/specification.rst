@@ -281,22 +281,25 @@ area. The macro area is fixed and is derived below.
 
 With the planned 48,000 cells at about 0.12 um2 each (5,800 um2), the core
 would be ``(5,800 + 4,154) / 0.46 = 21,600 um2``, or about 124 um wide and
-174 um tall. The RTL synthesizes to about 55,400 cells of 7,201 um2, and
-replacing its 9,073 flip-flops by scan flip-flops adds 661 um2. The floorplan
-stage derives the core from these measured figures. The following table gives
-the outline of run 03, which is not frozen yet. The outline is fixed at RTL
-freeze from the measured cell area.
+174 um tall. The RTL synthesizes to 55,773 cells of 7,248 um2, and replacing
+its 9,084 flip-flops by scan flip-flops adds 662 um2.
 
-.. table:: Outline (run 03)
+The RTL is frozen at commit 044e047, and the outline below is fixed from its
+measured area. ``flow/floorplan.tcl`` sets this core and no longer derives it.
+After freeze an RTL change needs a reason from a report, a review or a failing
+test, and the outline stays.
+
+.. table:: Frozen outline
 
    ==========================  ============================================
    item                        value
    ==========================  ============================================
-   cell area after scan        7,862 um2
-   core                        136.620 x 191.160 um (26,116 um2)
-   utilization                 46.01%
-   die                         140.940 x 195.480 um, 2.16 um margin
-   monitor keep-out            77.517, 87.966 to 89.517, 99.966 um
+   standard cells after scan   7,910.6 um2 (7,248.4 mapped, 662.2 scan)
+   macros                      4,153.9 um2 (20 macros)
+   core                        136.890 x 191.700 um (26,241.8 um2)
+   starting utilization        45.97%
+   die                         141.210 x 196.020 um (27,679.98 um2), 2.16 um margin
+   monitor keep-out            77.666, 88.209 to 89.666, 100.209 um
    ==========================  ============================================
 
 8.2 Macro rows

@@ -17,9 +17,10 @@ file mkdir $reports
 # here and a rerun gives the same wires. At 4 threads the first pass was
 # half done after 61 minutes (run 05).
 set_thread_count 8
+set iterations [expr {[info exists ::env(VDU_DROUTE_ITERATIONS)] ? $::env(VDU_DROUTE_ITERATIONS) : 64}]
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter $iterations \
   -verbose 1
 
 # Extraction drops the router's patches, so the database is written first.

@@ -9,9 +9,13 @@ design   = "design.json"
 # its default time-out.
 patience = 3
 
+# The logic checks can read an earlier stage's database (-D stage=groute)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/vdu/synth.v"
-odb   = "build/vdu/final.odb"
+odb   = "build/vdu/$stage.odb"
 gds   = "build/vdu/final.gds"
 
 # Modes
