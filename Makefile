@@ -20,11 +20,12 @@ ORFS_ARGS    = -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
                DONT_USE_CELLS="$(DONT_USE)" $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
 RTL         ?= $(sort $(wildcard rtl/*.sv))
-# A first pass can stop the router early (DROUTE_ITERATIONS=1) and build the
-# final database from the routed one without the ECO (FINAL_FROM=route).
-DROUTE_ITERATIONS ?= 64
-FINAL_FROM        ?= eco
-STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_ITERATIONS=$(DROUTE_ITERATIONS)
+# DROUTE_END_ITER is the router's -droute_end_iter. Its passes count from 0,
+# and with 1 it ran passes 0 and 1 (run 07). FINAL_FROM=route builds the
+# final database from the routed one without the ECO.
+DROUTE_END_ITER ?= 64
+FINAL_FROM      ?= eco
+STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_ITER=$(DROUTE_END_ITER)
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \

@@ -14,13 +14,13 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 
 # The router's result depends on its thread count, so the count is fixed
-# here and a rerun gives the same wires. At 4 threads the first pass was
-# half done after 61 minutes (run 05).
+# here and a rerun gives the same wires. At 8 threads the first pass took
+# 69 and 75 minutes, and the second was 30% done after 28 (runs 06, 07).
 set_thread_count 8
-set iterations [expr {[info exists ::env(VDU_DROUTE_ITERATIONS)] ? $::env(VDU_DROUTE_ITERATIONS) : 64}]
+set end_iteration [expr {[info exists ::env(VDU_DROUTE_END_ITER)] ? $::env(VDU_DROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -droute_end_iter $iterations \
+  -droute_end_iter $end_iteration \
   -verbose 1
 
 # Extraction drops the router's patches, so the database is written first.

@@ -10,14 +10,19 @@ instructions per cycle from the scalar core's dispatch stage, resolves vset
 instructions against 32 speculative configuration versions, checks legality,
 cracks every instruction into 128-bit micro-ops and queues them in eight SRAM
 banks, from which four micro-ops per cycle leave for the lane sequencer. It is
-one flat ASAP7 block at 800 MHz with about 55,000 standard cells and 20
-two-port macros, floorplanned around its micro-op queue crossbar.
+one flat ASAP7 block at 800 MHz with 55,773 standard cells after synthesis
+(about 65,000 after scan, the clock tree and repair) and 20 two-port macros,
+floorplanned around its micro-op queue crossbar.
 
-<img src="runs/03-place.png" alt="placed block, run 03" width="280">
+<img src="runs/06-groute.png" alt="block after global routing, run 06" width="280">
 
-The block is **not signed off**. The flow runs through the clock tree and
-global routing; detailed routing has not yet finished, so there is no GDS and
-no whole sign-off run.
+The block is **not signed off**. The RTL is frozen at commit 044e047, and the
+outline is fixed from it: die 141.210 x 196.020 um (27,680 um2), core
+136.890 x 191.700 um, with the monitor keep-out at 77.666, 88.209 um
+(specification section 8.1). The flow runs through scan stitching, the clock
+tree and global routing. Detailed routing has completed its first pass twice,
+with 31,064 violations both times, and was stopped in its second pass, so there
+is no routed database, GDS or whole sign-off run yet (runs 06 and 07).
 
 ## Targets
 
@@ -26,49 +31,54 @@ run or commit that gave it.
 
 | target | value | measured | from |
 |---|---|---|---|
-| core clock | 800 MHz, setup and hold met | after clock tree and global route: setup +12.8 ps at SS, hold +19.2 ps at SS and +5.5 ps at FF; not routed or extracted | run 05 (f749f4e) |
-| SLVT cells | at most 32% of cells | 17.9% of placed cells | run 03 (f749f4e) |
-| starting utilization | 46% | 46.01% | run 03 (f749f4e) |
+| core clock | 800 MHz, setup and hold met | after clock tree and global route, repaired: setup -20.8 ps (TNS -457 ps) at SS, hold +14.1 ps at SS and +4.1 ps at FF; not routed or extracted | run 06 (66805f9) |
+| SLVT cells | at most 32% of cells | 17.1% of placed cells | run 06 (66805f9) |
+| starting utilization | 46% | 45.97% at the frozen outline | run 06 (66805f9) |
 | static IR drop | 3% per rail | not run | |
-| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank | bench `test=dequeue` (1d725f8) |
-| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | bench `test=workload` (1d725f8) |
-| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes | `check_floorplan`, run 03 |
+| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank in the placed netlist | bench `test=dequeue` (044e047), `dequeue_stages` (CI at 8af302e) |
+| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | bench `test=workload` (044e047) |
+| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes on the placed database | `check_floorplan`, run 06 |
 
 ## Sign-off
 
 The project's sign-off is the machine's `signoff` command with
 `signoff/vdu.toml`. The groups run so far and their results are listed below.
+No whole run has been made, so `signoff/pending` does not exist yet and
+`runs/signoff.csv` has not been recorded.
 
 | check | result | commit |
 |---|---|---|
-| lock, design, bench | pass, twelve runs | 0cbcf0a |
-| mutants | pass; the survivors are a reserved micro-op bit that is always zero and the cracker's reset value of its free count, which no port sees | 0cbcf0a |
-| coverage | pass, 3 points not reached | f749f4e |
-| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | 0cbcf0a |
-| layout, decks, timing, power, ir | not run: no routed database | |
+| lock, design, bench | pass, twelve runs | 044e047 |
+| coverage | pass: 99.48% of lines and 99.03% of branches, with no exclusion; the bench never gives `vzext.vf4`/`vsext.vf4`, `vfmv.f.s` or the `VFUNARY1` group (`vfsqrt`, `vfrsqrt7`, `vfrec7`, `vfclass`) to the predecoder, nor reaches an in-flight head search that finds no entry | 044e047 |
+| mutants | pass (93% of all, 100% in control logic); the two survivors cannot be caught: bit 124 of a micro-op is reserved and always zero, and the cracker's free count resets to 4, which stage D only compares with 0 and 2, so the mutant's 6 acts the same | 044e047 |
+| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | run 06, and CI at 8af302e |
+| size, structure, crossings, equiv, gatesim, rtl on the netlist after global routing (`-D stage=groute`) | pass; equiv compares with `scan_en` low and leaves out `scan_out` | 66805f9 |
+| layout, decks, timing, power, ir, record | not run: no routed database | |
 
-The project's own checks are `scripts/check_floorplan.tcl` (utilization, keep-out,
-pins by edge, macro rows and orientation, routing layers, scan flops, SLVT
-share), which fails on four damaged copies of the placed database
-(`make test-check-floorplan`); `scripts/fourstate.sh`, an Icarus simulation in
-which no control output may be unknown after reset, which fails on two RTL
-copies without a reset (`make test-fourstate`); `scripts/dequeue_stages.tcl`,
-which finds four register stages from request to output register for every
-bank of the placed netlist and fails on a flop added before or after a macro
-(`make test-dequeue-stages`); and the bench's dequeue-latency and throughput
-figures. The scan shift simulation and the per-bank read-path slack table come
-with the stitched chains and the routed database. The block has one level, so
-flat timing is the level's own timing.
+The project's own checks are listed below. Each fails on damaged inputs in
+`tests/cases/`, which the `test-` targets run.
+
+| check | what it holds | last result |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | starting utilization, keep-out, pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass on the placed database of run 06 |
+| `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass (CI) |
+| `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the placed netlist of run 06; not yet on a final netlist |
+| `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the placed database (CI at 8af302e) |
+| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | not yet run on a routed database |
+| `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | not yet run: no IR analysis |
+
+The block has one level, so flat timing is the level's own timing.
 
 ## Test
 
     make -j2 ci
 
-This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants`
+This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage`
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
-floorplan and dequeue-stage checks and every check's fault cases. From a clean
-checkout it took 33 minutes. The layout stops on an
+floorplan, dequeue-stage and scan shift checks on the placed database and
+netlist, and every own check's fault cases. From a clean checkout of 8af302e
+it took 36 minutes beside a routing run. The layout stops on an
 unconnected supply (`check_power_grid` in the grid stage) and on an illegal
 placement (`check_placement`), and the early sign-off run fails on an
 unconstrained endpoint or a constraint that matches nothing.
