@@ -146,7 +146,7 @@ Next
   hold buffers should then go.
 * Delay the shallow gated subtrees to the flops' mean, which brings the
   port registers within 30 ps.
-* Run the router to the end in a session of its own, from the saved
+* Run the router to the end in a run of its own, from the saved
   global-route database, and then fill, GDS and the whole ``signoff`` run.
 * Spread M2 use before detailed routing (a larger global-route adjustment on
   M2 and M3, or cell padding at the densest rows), since the global route left
