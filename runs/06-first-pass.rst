@@ -109,6 +109,21 @@ select to ``c_uop[144]``, 1.1 ns of logic with one weak buffer (``BUFx2``,
 .. image:: 06-groute.png
    :width: 280
 
+The per-bank read-path table (``make bank-slack``) was run on the
+global-route database with placement parasitics, since no SPEF exists yet.
+Setup has at least 432 ps on every read-address path and 786 ps on every
+read-data path. Bank 4, the farthest from the ``uop_`` ports (222 um), misses
+hold at FF by 0.3 ps on these parasitics, against +4.1 ps from the flow's
+global-route parasitics, so the check fails on this database.
+
+.. code-block:: text
+
+   bank  distance (um)  address setup (ps)  data setup (ps)  hold FF (ps)  farthest
+      3           90.9               569.0            831.9          49.5
+      4          221.9               439.2            786.1          -0.3       yes
+      7          109.7               432.3            851.0          18.8
+   BANK SLACK FAIL: bank 4 hold at FF slack -0.3 ps
+
 Detailed route
 ==============
 

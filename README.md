@@ -64,7 +64,7 @@ The project's own checks are listed below. Each fails on damaged inputs in
 | `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass (CI) |
 | `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the placed netlist of run 06; not yet on a final netlist |
 | `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the placed database (CI at 8af302e) |
-| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | not yet run on a routed database |
+| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | fail on the global-route database of run 06 with placement parasitics: bank 4, the farthest, misses hold at FF by 0.3 ps; not yet run on a routed database |
 | `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | not yet run: no IR analysis |
 
 The block has one level, so flat timing is the level's own timing.
