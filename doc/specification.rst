@@ -243,8 +243,10 @@ SDFH flip-flop of the same drive and Vt. After global placement the flip-flops
 are sorted by x into 16 vertical strips of equal count, and chain k runs up
 the west half of strip k and down its east half, so that it starts and ends
 near ``scan_in[k]`` and ``scan_out[k]`` in the south edge's central gap. Each
-port has a buffer beside it. In shift every clock gate passes the clock and
-both macro enables are held low.
+port has a buffer beside it. Once the clock tree is built, each chain is
+reordered so that the flip-flops of one clock leaf follow each other, which
+keeps its flip-flops and its length. In shift every clock gate passes the
+clock and both macro enables are held low.
 
 SDFH has only an inverted output, so each flip-flop inverts. ``scan_out[k]``
 gives the bit shifted into ``scan_in[k]`` L cycles earlier, inverted when L is

@@ -45,6 +45,76 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # --------------------------------------------------------------------------
+# Chains in clock order
+# --------------------------------------------------------------------------
+
+# Neighbours on a chain are joined QN to SI with nothing between them, so a
+# pair on different clock leaves needs hold buffers (5,461 in run 06). Each
+# chain keeps its flops and its order of first visits, but the flops of one
+# clock leaf now follow each other.
+set reordered 0
+for {set k 0} {$k < 16} {incr k} {
+  # From scan_in through its buffers to the net at the first flop's SI
+  set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set pins [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]
+    if {"SI" in $pins} break
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+        break
+      }
+    }
+  }
+  set first_si $net
+  set chain {}
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend next [$iterm getInst]
+      }
+    }
+    if {[llength $next] != 1} break
+    set flop [lindex $next 0]
+    lappend chain $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  # The load on the last QN net that leads through buffers to scan_out
+  set out_pin {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    while {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ne "scan_out_buf$k"} {
+      set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+      if {[llength $loads] != 1} break
+      set inst [[lindex $loads 0] getInst]
+    }
+    if {[$inst getName] eq "scan_out_buf$k"} { set out_pin $iterm }
+  }
+  if {$out_pin eq ""} { error "cts: chain $k does not reach scan_out_buf$k" }
+
+  set groups {}
+  foreach flop $chain {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $groups]]
+
+  set previous $first_si
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $out_pin disconnect
+  $out_pin connect $previous
+  incr reordered [llength $chain]
+  puts "cts: chain $k, [llength $chain] flops on [dict size $groups] clock leaves"
+}
+puts "cts: $reordered flops in clock order"
+
+# --------------------------------------------------------------------------
 # Macro clock taps
 # --------------------------------------------------------------------------
 

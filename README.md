@@ -91,7 +91,7 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make floorplan` | frozen outline, macros, pins, keep-out, taps, power grid, scan flops |
 | `make place` | global placement, 16 scan chains stitched by location, repair and detailed placement |
 | `make congestion` | trial global route of the placed database |
-| `make cts` | clock tree, macros tapped ahead of the flops, repair at SS and FF |
+| `make cts` | clock tree, chains reordered by clock leaf, macros tapped ahead of the flops, repair at SS and FF |
 | `make groute` | global route and repair on its parasitics |
 | `make route` | detailed route |
 | `make eco` | repair on extracted parasitics of the routed database, with the changed nets routed again |
