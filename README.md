@@ -77,8 +77,8 @@ This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverag
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
-netlist, and every own check's fault cases. From a clean checkout of 8af302e
-it took 36 minutes beside a routing run. The layout stops on an
+netlist, and every own check's fault cases. From a clean checkout of c79a76e
+it took 32 minutes. The layout stops on an
 unconnected supply (`check_power_grid` in the grid stage) and on an illegal
 placement (`check_placement`), and the early sign-off run fails on an
 unconstrained endpoint or a constraint that matches nothing.
