@@ -41,6 +41,9 @@ read_flow_sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The placement padding of timing.tcl, for every legalisation after the tree
+set_placement_padding -global -left 1 -right 1
+
 # --------------------------------------------------------------------------
 # Slack by corner
 # --------------------------------------------------------------------------

@@ -115,18 +115,8 @@ for {set k 0} {$k < 16} {incr k} {
 puts "cts: $reordered flops in clock order"
 
 # --------------------------------------------------------------------------
-# Macro clock taps
+# Propagated clock and the free-running tree
 # --------------------------------------------------------------------------
-
-# The macros need 50 ps of hold on every input at every corner, and give
-# read data 218 ps after their clock. Clocked at the flops' mean, nearly
-# every input needed hold buffers (about 4,000 of 4,643 in run 05). Clocked
-# earlier by more than that hold, the inputs meet hold from the flops'
-# clock-to-output alone, the read data still arrive far past the flops'
-# hold, and the inputs keep most of their setup slack (over 400 ps in run
-# 05). The lead is set at the fast corner, where hold binds, and the slow
-# corner's lead is then larger.
-set macro_lead 55e-12
 
 set ::clock_tree_built 1
 read_flow_sdc
@@ -145,34 +135,158 @@ proc flop_mean {macros corner} {
 proc arrival {pin corner} {
   return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
 }
-set target [expr {[flop_mean $macros fast] - $macro_lead}]
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 
-# Nets of the free-running tree, with the fast arrival at their driver,
-# found from the clock port through the tree buffers. Gated nets are left
-# out, since the macros run on the free clock.
-set clock_port_net [[$block findBTerm clk] getNet]
-set pending [list $clock_port_net]
-set feeds {}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set latency 0.0
-    lassign [[$block findBTerm clk] getFirstPinLocation] found x y
-  } else {
-    set latency [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] fast]
-    lassign [[$driver getInst] getLocation] x y
-  }
-  lappend feeds [list $net $latency $x $y]
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
+# Nets of the free-running tree, found from the clock port through the tree
+# buffers, each as {net slow fast x y} with the arrival at its driver.
+# Gated nets are left out.
+proc free_feeds {} {
+  sta::worst_slack_cmd max
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm clk] getNet]]
+  set feeds {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set slow 0.0
+      set fast 0.0
+      lassign [[$block findBTerm clk] getFirstPinLocation] found x y
+    } else {
+      set slow [arrival [iterm_pin $driver] slow]
+      set fast [arrival [iterm_pin $driver] fast]
+      lassign [[$driver getInst] getLocation] x y
+    }
+    lappend feeds [list $net $slow $fast $x $y]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
     }
   }
+  return $feeds
 }
+
+# The feed nearest to (x0, y0) whose arrival at the given corner lies
+# between low and high, or NULL
+proc nearest_feed {feeds corner x0 y0 low high} {
+  set index [dict get {slow 1 fast 2} $corner]
+  set best_distance -1
+  set chosen NULL
+  foreach feed $feeds {
+    set latency [lindex $feed $index]
+    lassign [lrange $feed 3 4] x y
+    if {$latency < $low || $latency > $high} continue
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set chosen [lindex $feed 0]
+    }
+  }
+  return $chosen
+}
+
+# --------------------------------------------------------------------------
+# Clock gates aligned to the free-running flops
+# --------------------------------------------------------------------------
+
+# The builder balances each gate's subtree on its own, and left the gated
+# groups from 307 to 410 ps at SS against 388 ps for the free-running flops
+# (run 08). The port registers then lay up to 44 ps from the registers'
+# mean, over the 30 ps that the clock check of sign-off allows for ASAP7.
+# A gate whose flops come early gets a buffer ahead of its clock pin, one a
+# round, until its flops' mean lies within 10 ps of the free-running
+# flops' mean at SS. Moving gates to later tree nets instead did not settle
+# within eight rounds, since the wire to a distant net added an unknown
+# delay. Late gates stay where they are.
+
+# Flop clock pins under each gate, through the tree's buffers
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks {}
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks [iterm_pin $iterm]
+      }
+    }
+  }
+  if {[llength $sinks]} { dict set gates $inst $sinks }
+}
+
+set gate_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_buffers 0
+for {set round 0} {$round < 8} {incr round} {
+  if {$round} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set free_nets [lmap feed [free_feeds] { [lindex $feed 0] getName }]
+  set free_arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $macros] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[[$inst findITerm CLK] getNet] getName] in $free_nets} { lappend free_arrivals [dict get $corners slow] }
+  }
+  set goal [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
+  set early 0
+  set late 0
+  dict for {gate sinks} $gates {
+    set total 0.0
+    foreach pin $sinks { set total [expr {$total + [arrival $pin slow]}] }
+    set offset [expr {$total / [llength $sinks] - $goal}]
+    if {$offset > 10e-12} { incr late }
+    if {$offset >= -10e-12} continue
+    set clock_pin [$gate findITerm CLK]
+    set delayed [odb::dbNet_create $block clkgate_delay_$gate_buffers]
+    $delayed setSigType CLOCK
+    set buffer [odb::dbInst_create $block $gate_buffer_master clkgate_buffer_$gate_buffers]
+    incr gate_buffers
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $delayed
+    $clock_pin disconnect
+    $clock_pin connect $delayed
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr early
+  }
+  puts [format "cts: round %d, free-running mean %.1f ps at SS, %d gates early, %d late" \
+    $round [expr {$goal * 1e12}] $early $late]
+  if {!$early} break
+}
+puts "cts: [dict size $gates] clock gates, $gate_buffers gate clock buffers"
+
+# --------------------------------------------------------------------------
+# Macro clock taps
+# --------------------------------------------------------------------------
+
+# The macros need 50 ps of hold on every input at every corner, and give
+# read data 218 ps after their clock. Clocked at the flops' mean, nearly
+# every input needed hold buffers (about 4,000 of 4,643 in run 05). Clocked
+# earlier by more than that hold, the inputs meet hold from the flops'
+# clock-to-output alone, the read data still arrive far past the flops'
+# hold, and the inputs keep most of their setup slack (over 400 ps in run
+# 05). The lead is set at the fast corner, where hold binds, and the slow
+# corner's lead is then larger.
+set macro_lead 55e-12
+
+detailed_placement
+estimate_parasitics -placement
+set target [expr {[flop_mean $macros fast] - $macro_lead}]
+set feeds [free_feeds]
 
 # Each macro gets a buffer beside its clock pins, fed at first from the
 # nearest tree net whose arrival lies 12 to 45 ps ahead of the macro's
@@ -190,27 +304,11 @@ proc macro_buffer {input output x y} {
   return $inst
 }
 
-proc nearest_feed {feeds x0 y0 low high} {
-  set best_distance -1
-  set chosen NULL
-  foreach feed $feeds {
-    lassign $feed net latency x y
-    set ahead [expr {$::target - $latency}]
-    if {$ahead < $low || $ahead > $high} continue
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_distance $distance
-      set chosen $net
-    }
-  }
-  return $chosen
-}
-
 set taps {}
 dict for {inst iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set feed [nearest_feed $feeds $pin_x $pin_y 12e-12 45e-12]
-  if {$feed eq "NULL"} { set feed [nearest_feed $feeds $pin_x $pin_y 12e-12 1] }
+  set feed [nearest_feed $feeds fast $pin_x $pin_y [expr {$target - 45e-12}] [expr {$target - 12e-12}]]
+  if {$feed eq "NULL"} { set feed [nearest_feed $feeds fast $pin_x $pin_y -1 [expr {$target - 12e-12}]] }
   if {$feed eq "NULL"} { error "cts: no tree net ahead of [$inst getName]" }
   set clock_net [odb::dbNet_create $block clkmacro_net_[$inst getName]]
   $clock_net setSigType CLOCK
@@ -236,9 +334,9 @@ for {set round 0} {$round < 6} {incr round} {
     set feed [$input getNet]
     lassign [$buffer getLocation] x y
     if {$offset > 10e-12} {
-      set latency [lindex [lsearch -inline -index 0 $feeds $feed] 1]
+      set latency [lindex [lsearch -inline -index 0 $feeds $feed] 2]
       set ahead [expr {$target - $latency + $offset}]
-      set earlier [nearest_feed $feeds $x $y $ahead [expr {$ahead + 30e-12}]]
+      set earlier [nearest_feed $feeds fast $x $y [expr {$target - $ahead - 30e-12}] [expr {$target - $ahead}]]
       if {$earlier eq "NULL"} continue
       $input disconnect
       $input connect $earlier

@@ -15,7 +15,11 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_en]
 
-global_placement -timing_driven -routability_driven -density 0.60
+# The target density is 0.50. At 0.60 (run 06) the cells gathered in dense
+# blocks round the crossbar with empty rows at the sides, and the router
+# met most of its violations in the dense blocks. The standard cells fill
+# about 40% of the area that the macros leave, 48% with the padding.
+global_placement -timing_driven -routability_driven -density 0.50
 
 estimate_parasitics -placement
 report_worst_slack -max

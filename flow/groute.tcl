@@ -13,9 +13,11 @@ file mkdir $reports
 # Global route
 # --------------------------------------------------------------------------
 
-# Same reserve as the trial route after placement, which closed with no
-# overflow. The route stops on overflow.
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Half of each layer's tracks are held back, the platform's usual reserve.
+# Run 06 held back a quarter, and its global route left M2 and M3 full for
+# the detailed router while M6 and M7 carried 18% and 5%. The trial route
+# after placement uses the same reserve. The route stops on overflow.
+set_global_routing_layer_adjustment $signal_layers 0.5
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing

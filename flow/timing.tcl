@@ -20,3 +20,9 @@ read_sdc [file normalize [file dirname [info script]]/../constraints/vdu_func.sd
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# One site of padding on each side of every cell, in global and detailed
+# placement. Run 06's first routing pass left 31,064 violations, 11,496 of
+# them end-of-line keep-outs on M2, where the pins of abutted cells are
+# reached. The same padding is set in corners.tcl for the later stages.
+set_placement_padding -global -left 1 -right 1
