@@ -29,6 +29,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
+        bank-slack-final ir-tiles test-ir-tiles \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -217,15 +218,32 @@ $(BUILD)/final.v: $(BUILD)/final.odb
 # Sign-off: the command on the final database, then the project's own checks
 # --------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/vdu
+SIGNOFF_OUT  ?= build/signoff/vdu
+SIGNOFF_JOBS ?= 8
 
 signoff: $(BUILD)/final.odb
-	signoff run signoff/vdu.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	signoff run signoff/vdu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; $(MAKE) -k checks-final || status=1; exit $$status
 
-# Every own check on the final database and netlist
+# Every own check on the final database and netlist, and on the sign-off
+# run's SPEF and IR files
 checks-final: $(BUILD)/final.odb
-	$(MAKE) -k check-final fourstate scan-shift dequeue-final
+	$(MAKE) -k check-final fourstate scan-shift dequeue-final bank-slack-final ir-tiles
+
+bank-slack-final: $(BUILD)/final.odb
+	$(MAKE) bank-slack BANK_SLACK_DB=$(BUILD)/final.odb BANK_SLACK_OUT=build/bank_slack_final \
+	  BANK_SLACK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef BANK_SLACK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef
+
+# Worst drop per tile over the macro rows, at the SS supply that the IR
+# analysis runs at (signoff/vdu.toml)
+IR_SUPPLY ?= 0.63
+
+ir-tiles:
+	@mkdir -p build/ir_tiles
+	python3 scripts/ir_tiles.py $(SIGNOFF_OUT)/ir $(IR_SUPPLY) build/ir_tiles/ir_tiles.rst
+
+test-ir-tiles:
+	python3 tests/cases/ir_tiles_faults.py
 
 check-final: $(BUILD)/final.odb
 	CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb CHECK_PLACED_DB=$(BUILD)/final.odb \
@@ -252,6 +270,7 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) dequeue-stages
 	$(MAKE) test-dequeue-stages
 	$(MAKE) test-bank-slack
+	$(MAKE) test-ir-tiles
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
 clean-layout:

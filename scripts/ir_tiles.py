@@ -5,32 +5,33 @@
 
 """Usage: ir_tiles.py IR_FOLDER SUPPLY_VOLTS OUT_RST
 
-Reads the voltage of every node of VDD and VSS that the sign-off IR analysis
-wrote, and gives the worst drop in each tile of the north macro row, the
-middle band and the south macro row. A missing file, column or node fails.
+IR_FOLDER is the ir folder of a signoff run (OUT/ir), which holds
+VDD.voltage.csv and VSS.voltage.csv as analyze_power_grid writes them.
+SUPPLY_VOLTS is the supply of the corner that the analysis ran at (0.63 V
+at SS, as signoff/vdu.toml sets it). Gives the worst drop in each tile of
+the north macro row, the middle band and the south macro row.
 """
 
 import csv
 import math
 import sys
 
-# Bands of the core in um, from the floorplan (specification section 8.2)
+# Bands of the die in um (specification section 8.2)
 BANDS = [("north row", 165.8, 196.1), ("middle band", 30.2, 165.8), ("south row", 0.0, 30.2)]
 COLUMNS = 8
 DIE_WIDTH = 141.21
+DIE_HEIGHT = 196.02
+
+# analyze_power_grid's instance voltage file, locations in um
+HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+
+# Solver round-off allowed above the supply or below ground
+SLACK_VOLTS = 1e-6
 
 
 def fail(message):
     print(f"IR TILES FAIL: {message}")
     sys.exit(1)
-
-
-def column(header, names):
-    for name in names:
-        for index, title in enumerate(header):
-            if title.strip().lower() == name:
-                return index
-    fail(f"no column among {names} in {header}")
 
 
 def read_nodes(path):
@@ -39,26 +40,35 @@ def read_nodes(path):
             rows = list(csv.reader(handle))
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    if len(rows) < 2:
-        fail(f"{path} holds no node")
-    header = rows[0]
-    x_col = column(header, ["x", "x_um"])
-    y_col = column(header, ["y", "y_um"])
-    v_col = column(header, ["voltage", "v", "volts", "voltage_v"])
+    if not rows or [title.strip() for title in rows[0]] != HEADER:
+        fail(f"{path} does not start with the header {','.join(HEADER)}: {rows[0] if rows else 'empty file'}")
+    x_col, y_col, v_col = (HEADER.index(name) for name in ("X location", "Y location", "Voltage"))
+
     nodes = []
-    for row in rows[1:]:
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(HEADER):
+            fail(f"{path} line {number} has {len(row)} fields, not {len(HEADER)}: {row}")
         try:
-            nodes.append((float(row[x_col]), float(row[y_col]), float(row[v_col])))
-        except (ValueError, IndexError):
-            fail(f"unparsed line in {path}: {row}")
+            x, y, volts = float(row[x_col]), float(row[y_col]), float(row[v_col])
+        except ValueError:
+            fail(f"{path} line {number} is not numeric: {row}")
+        if not all(math.isfinite(value) for value in (x, y, volts)):
+            fail(f"{path} line {number} is not finite: {row}")
+        if not (0 <= x <= DIE_WIDTH and 0 <= y <= DIE_HEIGHT):
+            fail(f"{path} line {number} lies outside the {DIE_WIDTH} x {DIE_HEIGHT} um die: {row}")
+        nodes.append((x, y, volts))
+    if not nodes:
+        fail(f"{path} holds no node")
     return nodes
 
 
-def tiles(nodes, supply, ground):
+def tiles(path, nodes, supply, ground):
     worst = {}
     for x, y, volts in nodes:
-        drop = (supply - volts) if not ground else volts
-        col = min(COLUMNS - 1, max(0, int(x / (DIE_WIDTH / COLUMNS))))
+        drop = volts if ground else supply - volts
+        if drop < -SLACK_VOLTS:
+            fail(f"{path} has {volts} V, beyond the rail of {0 if ground else supply} V: wrong supply or file")
+        col = min(COLUMNS - 1, int(x / (DIE_WIDTH / COLUMNS)))
         for band, low, high in BANDS:
             if low <= y < high:
                 key = (band, col)
@@ -69,10 +79,20 @@ def tiles(nodes, supply, ground):
 def main():
     if len(sys.argv) != 4:
         fail(__doc__)
-    folder, supply, out = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-    vdd = tiles(read_nodes(f"{folder}/VDD.voltage.csv"), supply, False)
-    vss = tiles(read_nodes(f"{folder}/VSS.voltage.csv"), supply, True)
+    folder, out = sys.argv[1], sys.argv[3]
+    try:
+        supply = float(sys.argv[2])
+    except ValueError:
+        fail(f"supply {sys.argv[2]} is not a number of volts")
+    if not 0 < supply < 2:
+        fail(f"supply {supply} V is not a supply in volts")
 
+    rails = {}
+    for rail, ground in (("VDD", False), ("VSS", True)):
+        path = f"{folder}/{rail}.voltage.csv"
+        rails[rail] = tiles(path, read_nodes(path), supply, ground)
+
+    # Table
     width = DIE_WIDTH / COLUMNS
     lines = []
     header = "=============  ====  " + "  ".join(["========"] * COLUMNS)
@@ -80,7 +100,7 @@ def main():
     lines.append("band           rail  " + "  ".join(f"{c * width:>5.0f} um" for c in range(COLUMNS)))
     lines.append(header)
     for band, _, _ in BANDS:
-        for rail, worst in (("VDD", vdd), ("VSS", vss)):
+        for rail, worst in rails.items():
             cells = []
             for col in range(COLUMNS):
                 if (band, col) not in worst:
@@ -88,11 +108,14 @@ def main():
                 cells.append(f"{1000 * worst[(band, col)]:>5.1f} mV")
             lines.append(f"{band:<13}  {rail:<4}  " + "  ".join(cells))
     lines.append(header)
-    table = "\n".join(lines)
+
     with open(out, "w") as handle:
-        handle.write(".. table:: Worst static drop per tile (generated by scripts/ir_tiles.py)\n\n")
+        handle.write(f".. table:: Worst static drop per tile at {supply:g} V (generated by scripts/ir_tiles.py)\n\n")
         handle.write("\n".join("   " + line for line in lines) + "\n")
-    print(table)
+    print("\n".join(lines))
+    for rail, worst in rails.items():
+        peak = max(worst.values())
+        print(f"worst {rail} drop {1000 * peak:.1f} mV, {100 * peak / supply:.2f}% of {supply:g} V")
     print("IR TILES DONE")
 
 

@@ -43,10 +43,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after placement"
 
-# IR drop: macro power estimates, and one bump every 50 um for each rail,
+# IR drop at the targets' corner (SS, 0.63 V) over the workload's sustained
+# window, with the macros' power estimates and one bump every 50 um for each rail,
 # staggered. The points lie on M9 straps, which sit at fixed offsets from the
 # core origin, so they hold while the outline is near 141 x 196 um.
 [power]
+corner  = "SS"
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeregfile_32x46 = 0.6
 sources.VDD = [
