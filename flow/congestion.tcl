@@ -8,7 +8,7 @@ source [file dirname [info script]]/timing.tcl
 set reports $build/reports
 file mkdir $reports
 
-set_global_routing_layer_adjustment $signal_layers 0.5
+set_global_routing_layer_adjustment $signal_layers 0.4
 global_route -allow_congestion -verbose \
   -congestion_report_file $reports/place_congestion.rpt
 

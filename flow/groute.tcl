@@ -13,11 +13,13 @@ file mkdir $reports
 # Global route
 # --------------------------------------------------------------------------
 
-# Half of each layer's tracks are held back, the platform's usual reserve.
-# Run 06 held back a quarter, and its global route left M2 and M3 full for
-# the detailed router while M6 and M7 carried 18% and 5%. The trial route
-# after placement uses the same reserve. The route stops on overflow.
-set_global_routing_layer_adjustment $signal_layers 0.5
+# Two fifths of each layer's tracks are held back. Run 06 held back a
+# quarter, and its global route left M2 and M3 full for the detailed router
+# while M6 and M7 carried 18% and 5%. With half held back (the platform's
+# usual reserve) the route of run 09's tree was still clearing overflow
+# after 29 extra iterations, and with two fifths it cleared in 4. The route
+# stops on overflow.
+set_global_routing_layer_adjustment $signal_layers 0.4
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
