@@ -92,7 +92,7 @@ proc fan_in {iterms} {
 # Forward through combinational cells from a list of output pins. Flops are
 # kept by the pin that the cone reaches, since D is a stage and the scan
 # pins are not.
-proc fan_out {iterms} {
+proc fan_out {iterms {from_flops 0}} {
   set found [dict create flop {} scan {} macro {} port {}]
   set seen [dict create]
   set work $iterms
@@ -102,8 +102,15 @@ proc fan_out {iterms} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [dict exists $seen $net]} continue
     dict set seen $net 1
+    # The last flop of a chain reaches scan_out through its port buffer,
+    # which is the chain's exit and no stage.
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { dict lappend found port [$bterm getName] }
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      if {$from_flops && [string match scan_out* [$bterm getName]]} {
+        dict lappend found scan [$bterm getName]
+      } else {
+        dict lappend found port [$bterm getName]
+      }
     }
     foreach sink [$net getITerms] {
       if {![$sink isInputSignal]} continue
@@ -277,7 +284,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
       }
     }
     if {![llength $next]} break
-    set level [fan_out [flop_outputs $next]]
+    set level [fan_out [flop_outputs $next] 1]
   }
   set reached [lsort -unique -integer $reached]
   if {![llength $reached]} {
