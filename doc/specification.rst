@@ -261,6 +261,22 @@ odd. The lengths below are those of the current netlist (9,084 flip-flops).
    the other twelve                  568     no
    ================================  ======  ========
 
+7.2 Clock tree
+--------------
+
+The tree is built on the free-running clock from BUFx12 and BUFx8 cells, with
+the macros' clock pins taken off the net. Each macro is then tapped from a
+tree net through its own buffer, so that its clock arrives 55 ps ahead of the
+flip-flops' mean at FF. The macros need 50 ps of hold on every input, which
+the flip-flops' clock-to-output then covers without hold buffers, and their
+read data still arrive well after the flip-flops' hold window.
+
+The tree builder balances each clock gate's subtree on its own. A gate whose
+flip-flops arrive more than 10 ps ahead of the free-running flip-flops' mean
+at SS gets buffers ahead of its clock pin, so that the registers behind the
+ports lie within 30 ps of the registers' mean at both corners, as sign-off
+requires for ASAP7.
+
 8 Floorplan
 ===========
 
