@@ -13,7 +13,12 @@ file mkdir $reports
 # Extracted slack
 # --------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
 report_corners eco_before $reports
 
 # Cells as routed, to find what the repair moves or resizes
@@ -64,7 +69,12 @@ write_db $::env(VDU_OUTPUT)
 # Reports on extracted parasitics
 # --------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
 report_corners eco $reports
 report_clock_skew -setup
 report_clock_skew -hold

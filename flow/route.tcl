@@ -30,7 +30,14 @@ write_db $::env(VDU_OUTPUT)
 # Reports on extracted parasitics
 # --------------------------------------------------------------------------
 
+# The timer takes extracted parasitics only through SPEF. Run 09's route
+# reports read none and timed bare wires.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
 report_corners route $reports
 report_clock_skew -setup
 report_clock_skew -hold

@@ -102,12 +102,16 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make fourstate` | four-state reset simulation in Icarus |
 | `make scan-shift` | shift through every chain of the final netlist (`SCAN_NETLIST` names another) |
 | `make dequeue-stages` | register stages of the dequeue path in the placed netlist |
-| `make bank-slack` | per-bank read-path slack table of the final database |
-| `make picture` | layout picture of the placed database (`PICTURE=eco` for the routed one) |
+| `make bank-slack` | per-bank read-path slack table of the final database (`bank-slack-final` with the sign-off SPEFs) |
+| `make ir-tiles` | worst static drop per tile over the macro rows, from the sign-off run's IR files |
+| `make picture` | layout picture of a stage's database (`PICTURE=groute`, `PICTURE=final`) |
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
 inputs changed. `THREADS` (default 8) is the thread count of every stage; the
 router is fixed at 8 threads so that a rerun gives the same wires.
+`DROUTE_END_ITER` (default 64) is the router's last pass, counted from 0, and
+`FINAL_FROM=route` builds the final database without the ECO stage.
+`SIGNOFF_JOBS` (default 8) is the core count of the sign-off run.
 
 ## Tools
 
