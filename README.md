@@ -14,15 +14,17 @@ one flat ASAP7 block at 800 MHz with 55,773 standard cells after synthesis
 (about 65,000 after scan, the clock tree and repair) and 20 two-port macros,
 floorplanned around its micro-op queue crossbar.
 
-<img src="runs/06-groute.png" alt="block after global routing, run 06" width="280">
+<img src="runs/09-final.png" alt="routed and filled block, run 09" width="280">
 
 The block is **not signed off**. The RTL is frozen at commit 044e047, and the
 outline is fixed from it: die 141.210 x 196.020 um (27,680 um2), core
 136.890 x 191.700 um, with the monitor keep-out at 77.666, 88.209 um
-(specification section 8.1). The flow runs through scan stitching, the clock
-tree and global routing. Detailed routing has completed its first pass twice,
-with 31,064 violations both times, and was stopped in its second pass, so there
-is no routed database, GDS or whole sign-off run yet (runs 06 and 07).
+(specification section 8.1). Run 09 took the block to GDS and through one
+whole `signoff run` (SIGNOFF FAIL, 23 checks passed). The router was stopped
+after its first pass for lack of time and the ECO stage was not run, so
+routing, LVS, DRC and a few picoseconds of slack are open, and the IR drop
+is over its limit. Every miss is listed in `signoff/pending`, and
+`runs/09-spread-route.rst` gives the run.
 
 ## Targets
 
@@ -31,41 +33,52 @@ run or commit that gave it.
 
 | target | value | measured | from |
 |---|---|---|---|
-| core clock | 800 MHz, setup and hold met | after clock tree and global route, repaired: setup -20.8 ps (TNS -457 ps) at SS, hold +14.1 ps at SS and +4.1 ps at FF; not routed or extracted | run 06 (66805f9) |
-| SLVT cells | at most 32% of cells | 17.1% of placed cells | run 06 (66805f9) |
-| starting utilization | 46% | 45.97% at the frozen outline | run 06 (66805f9) |
-| static IR drop | 3% per rail | not run | |
-| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank in the placed netlist | bench `test=dequeue` (044e047), `dequeue_stages` (CI at 8af302e) |
-| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | bench `test=workload` (044e047) |
-| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes on the placed database | `check_floorplan`, run 06 |
+| core clock | 800 MHz, setup and hold met | setup -6.0 ps at SS (3 endpoints), hold -3.2 ps at FF (6 chain steps), extracted, after one router pass and no ECO | sign-off, run 09 (482ab19) |
+| SLVT cells | at most 32% of cells | 15.9% of the final database's cells | `check_floorplan` on the final database, run 09 (482ab19) |
+| starting utilization | 46% | 45.97% at the frozen outline | `check_floorplan` on the final database, run 09 (482ab19) |
+| static IR drop | 3% per rail | VDD 10.8%, VSS 28.9%, with 111.2 mW of macro power against the specification's 21.6 mW | sign-off, run 09 (482ab19) |
+| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank in the final netlist | sign-off bench and `dequeue_stages`, run 09 (482ab19) |
+| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | sign-off bench, run 09 (482ab19) |
+| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes in the final database | `check_floorplan` on the final database, run 09 (482ab19) |
 
 ## Sign-off
 
 The project's sign-off is the machine's `signoff` command with
-`signoff/vdu.toml`. The groups run so far and their results are listed below.
-No whole run has been made, so `signoff/pending` does not exist yet and
-`runs/signoff.csv` has not been recorded.
+`signoff/vdu.toml`. Its one whole run so far is run 09's on the final
+database (482ab19, `make signoff FINAL_FROM=route DROUTE_END_ITER=0
+SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`), whose figures are in
+`runs/signoff.csv`. Its results are listed below. The failed checks are the
+rows of `signoff/pending`.
 
-| check | result | commit |
-|---|---|---|
-| lock, design, bench | pass, twelve runs | 044e047 |
-| coverage | pass: 99.48% of lines and 99.03% of branches, with no exclusion; the bench never gives `vzext.vf4`/`vsext.vf4`, `vfmv.f.s` or the `VFUNARY1` group (`vfsqrt`, `vfrsqrt7`, `vfrec7`, `vfclass`) to the predecoder, nor reaches an in-flight head search that finds no entry | 044e047 |
-| mutants | pass (93% of all, 100% in control logic); the two survivors cannot be caught: bit 124 of a micro-op is reserved and always zero, and the cracker's free count resets to 4, which stage D only compares with 0 and 2, so the mutant's 6 acts the same | 044e047 |
-| `--early` on the placed database (lock, placement, exceptions, constrained, sdc) | pass | run 06, and CI at 8af302e |
-| size, structure, crossings, equiv, gatesim, rtl on the netlist after global routing (`-D stage=groute`) | pass; equiv compares with `scan_en` low and leaves out `scan_out` | 66805f9 |
-| layout, decks, timing, power, ir, record | not run: no routed database | |
+| check | result |
+|---|---|
+| lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings | pass; coverage 99.48% of lines and 99.03% of branches with no exclusion; mutants 93% of all and 100% in control logic |
+| placement, macros, grid, power, goals, corners, parasitics, clocks, electrical, sdc, constrained, exceptions | pass; port skew 25.6 ps at SS (at most 62.5), clock slew 57.2 ps at TT (at most 60) |
+| slack | fail: setup -6.0 ps at SS on 3 endpoints, hold -3.2 ps at FF on 6 chain steps, in both modes |
+| routing | fail: 17,953 router markers and 1,843 shorts after one router pass |
+| lvs | fail: 1,025 shorts |
+| drc | fail: 213 markers in 14 rules that stock blocks do not break, in 60 of 300 windows |
+| ir | fail: VDD 10.8%, VSS 28.9% (at most 3%) |
+| frozen, antenna, rebuilt, levels, faults, record | not applicable; the record was written by this run |
+
+The coverage run never gives `vzext.vf4`/`vsext.vf4`, `vfmv.f.s` or the
+`VFUNARY1` group (`vfsqrt`, `vfrsqrt7`, `vfrec7`, `vfclass`) to the
+predecoder, nor reaches an in-flight head search that finds no entry. The
+two mutant survivors cannot be caught: bit 124 of a micro-op is reserved and
+always zero, and the cracker's free count resets to 4, which stage D only
+compares with 0 and 2, so the mutant's 6 acts the same.
 
 The project's own checks are listed below. Each fails on damaged inputs in
 `tests/cases/`, which the `test-` targets run.
 
 | check | what it holds | last result |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | starting utilization, keep-out, pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass on the placed database of run 06 |
-| `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass (CI) |
-| `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the placed netlist of run 06; not yet on a final netlist |
-| `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the placed database (CI at 8af302e) |
+| `scripts/check_floorplan.tcl` | starting utilization, keep-out, pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass on the final database of run 09 |
+| `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass, run 09 |
+| `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the final netlist of run 09 |
+| `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the final database of run 09 |
 | `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | fail on the global-route database of run 06 with placement parasitics: bank 4, the farthest, misses hold at FF by 0.3 ps; not yet run on a routed database |
-| `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | not yet run: no IR analysis |
+| `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | run 09: VDD 37 to 68 mV and VSS 106 to 182 mV in every tile, worst in the south row (table in `runs/09-spread-route.rst`) |
 
 The block has one level, so flat timing is the level's own timing.
 
