@@ -52,7 +52,8 @@ fails if the fault comes back. Bench runs are named by their plusargs.
          in slot 0 only, ran a memchr loop at                 between decode and the cracker.
          56% of the target.
    R11   The macro rows exceeded the 3% drop with   medium    Sparse M7 straps, denser M8 and M9 over the    signoff ir with the bump feed
-         a one-sided feed.                                    rows, drop reported per row tile.              model (not yet run)
+         a one-sided feed.                                    rows, drop reported per row tile.              model and ``make ir-tiles``:
+                                                                                                             fails in run 09 (open)
    R12   One allocation per cycle delayed a vset    medium    Two allocations per cycle, with the history    ``test=vset``
          in slot 1.                                           write queue searched by every read port.
    C1    A fault-only-first report named the       high      The report carries the version that the load   ``test=ff``

@@ -244,6 +244,22 @@ found. The per-tile table from ``scripts/ir_tiles.py`` follows.
    south row      VSS   180.1 mV  182.2 mV  177.3 mV  168.6 mV  165.6 mV  169.6 mV  173.6 mV  169.1 mV
    =============  ====  ========  ========  ========  ========  ========  ========  ========  ========
 
+The per-bank read-path table (``make bank-slack-final``) read the sign-off
+SPEFs of both corners. Every bank's read paths meet, and bank 4, the
+farthest from the ``uop_`` ports, has 35.6 ps of hold at FF.
+
+.. code-block:: text
+
+   bank  macros  distance (um)  address paths  address setup (ps)  data paths  data setup (ps)  hold FF (ps)  farthest
+      3       2           90.9             14               551.9         512            861.6          19.0
+      4       2          221.9             14               543.3         512            839.6          35.6       yes
+   BANK SLACK FAIL: SPEF leaves 111 drivers unannotated and 0 partly annotated (build/bank_slack_final/annotation.txt)
+
+The check still fails. The 111 drivers are read-data outputs of the history
+macros whose nets have no load, which the sign-off extraction leaves out of
+the SPEF. The script counts them as unannotated and stops, so it must learn
+to pass over unloaded nets.
+
 Not done
 ========
 

@@ -77,7 +77,7 @@ The project's own checks are listed below. Each fails on damaged inputs in
 | `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass, run 09 |
 | `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the final netlist of run 09 |
 | `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the final database of run 09 |
-| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | fail on the global-route database of run 06 with placement parasitics: bank 4, the farthest, misses hold at FF by 0.3 ps; not yet run on a routed database |
+| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | fail on run 09 with the sign-off SPEFs: 111 history-macro outputs drive unloaded nets, which the SPEF leaves out and the script counts as unannotated; its table gives address setup of at least 496.1 ps, data setup of at least 806.4 ps and hold at FF of at least 19.0 ps for every bank, +35.6 ps for bank 4, the farthest (listed in `signoff/pending`) |
 | `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | run 09: VDD 37 to 68 mV and VSS 106 to 182 mV in every tile, worst in the south row (table in `runs/09-spread-route.rst`) |
 
 The block has one level, so flat timing is the level's own timing.
