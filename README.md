@@ -11,7 +11,7 @@ instructions against 32 speculative configuration versions, checks legality,
 cracks every instruction into 128-bit micro-ops and queues them in eight SRAM
 banks, from which four micro-ops per cycle leave for the lane sequencer. It is
 one flat ASAP7 block at 800 MHz with 55,773 standard cells after synthesis
-(about 65,000 after scan, the clock tree and repair) and 20 two-port macros,
+(61,198 after scan, the clock tree and repair in run 09) and 20 two-port macros,
 floorplanned around its micro-op queue crossbar.
 
 <img src="runs/09-final.png" alt="routed and filled block, run 09" width="280">
