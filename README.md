@@ -90,7 +90,7 @@ This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverag
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
-netlist, and every own check's fault cases. From a clean checkout of c79a76e
+netlist, and every own check's fault cases. From a clean checkout of 75c6103
 it took 32 minutes. The layout stops on an
 unconnected supply (`check_power_grid` in the grid stage) and on an illegal
 placement (`check_placement`), and the early sign-off run fails on an
