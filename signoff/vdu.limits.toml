@@ -101,3 +101,20 @@ min = 2.0
 [[goal]]
 figure = "bench_uops_per_cycle"
 min = 4.0
+
+# Outline frozen at RTL freeze from the 46% starting utilization and the
+# 1.4:1 aspect: die 141.210 x 196.020 um (specification, section 8.1)
+[[goal]]
+figure = "die_area_um2"
+min = 27679.0
+max = 27681.0
+
+[[goal]]
+figure = "die_width_um"
+min = 141.20
+max = 141.22
+
+[[goal]]
+figure = "die_height_um"
+min = 196.01
+max = 196.03
