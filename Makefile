@@ -29,7 +29,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
-        bank-slack-final ir-tiles test-ir-tiles \
+        bank-slack-final ir-tiles test-ir-tiles test-pin-order \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -65,7 +65,7 @@ endef
 
 $(eval $(call stage,floorplan,synth))
 $(eval $(call stage,macros,floorplan))
-$(eval $(call stage,pins,macros))
+$(eval $(call stage,pins,macros,flow/pin_order.txt))
 $(eval $(call stage,keepout,pins))
 $(eval $(call stage,taps,keepout))
 $(eval $(call stage,grid,taps))
@@ -245,6 +245,11 @@ ir-tiles:
 test-ir-tiles:
 	python3 tests/cases/ir_tiles_faults.py
 
+# The pin stage stops on a port missing from the pin order table, a port
+# listed twice or unknown, rows out of order and pins that land out of order.
+test-pin-order: $(BUILD)/macros.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) tests/cases/pin_order_faults.sh $(BUILD)/macros.odb
+
 check-final: $(BUILD)/final.odb
 	CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb CHECK_PLACED_DB=$(BUILD)/final.odb \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
@@ -271,6 +276,7 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) test-dequeue-stages
 	$(MAKE) test-bank-slack
 	$(MAKE) test-ir-tiles
+	$(MAKE) test-pin-order
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
 clean-layout:
