@@ -29,7 +29,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
-        bank-slack-final ir-tiles test-ir-tiles test-pin-order \
+        bank-slack-final ir-tiles test-ir-tiles test-pin-order route-markers test-route-markers \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -245,6 +245,14 @@ ir-tiles:
 test-ir-tiles:
 	python3 tests/cases/ir_tiles_faults.py
 
+# Router markers by rule, layer, region, cell and pin, for the run record
+route-markers: $(BUILD)/route.odb
+	ROUTE_MARKERS_DB=$(BUILD)/route.odb ROUTE_MARKERS_REPORT=$(BUILD)/reports/route_drc.rpt \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/route_markers.tcl
+
+test-route-markers: $(BUILD)/place.odb
+	OPENROAD=$(OPENROAD) tests/cases/route_markers_faults.sh $(BUILD)/place.odb
+
 # The pin stage stops on a port missing from the pin order table, a port
 # listed twice or unknown, rows out of order and pins that land out of order.
 test-pin-order: $(BUILD)/macros.odb
@@ -277,6 +285,7 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) test-bank-slack
 	$(MAKE) test-ir-tiles
 	$(MAKE) test-pin-order
+	$(MAKE) test-route-markers
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
 clean-layout:

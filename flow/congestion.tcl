@@ -8,7 +8,11 @@ source [file dirname [info script]]/timing.tcl
 set reports $build/reports
 file mkdir $reports
 
-set_global_routing_layer_adjustment $signal_layers 0.4
+# Same reserve as the global route stage
+set_global_routing_layer_adjustment M2 0.8
+set_global_routing_layer_adjustment M3 0.6
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -allow_congestion -verbose \
   -congestion_report_file $reports/place_congestion.rpt
 

@@ -13,13 +13,16 @@ file mkdir $reports
 # Global route
 # --------------------------------------------------------------------------
 
-# Two fifths of each layer's tracks are held back. Run 06 held back a
-# quarter, and its global route left M2 and M3 full for the detailed router
-# while M6 and M7 carried 18% and 5%. With half held back (the platform's
-# usual reserve) the route of run 09's tree was still clearing overflow
-# after 29 extra iterations, and with two fifths it cleared in 4. The route
-# stops on overflow.
-set_global_routing_layer_adjustment $signal_layers 0.4
+# Each layer's reserve. Run 09's first routing pass met most of its markers
+# on M2 and M3, at the pins of AO221x1, OA211x2, AO32x1 and the scan flops,
+# where global routing had put 214,000 um of M2. Holding back most of M2 and
+# M3 leaves their tracks over the cells for pin access and moves the long
+# wires up. On run 09's tree this cut M2 demand by 65% and M3 by 34%,
+# cleared in 4 extra iterations, and gave 10 ps more setup before repair.
+set_global_routing_layer_adjustment M2 0.8
+set_global_routing_layer_adjustment M3 0.6
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 global_route -verbose -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
