@@ -14,9 +14,10 @@ file mkdir $reports
 # --------------------------------------------------------------------------
 
 # The router's result depends on its thread count, so the count is fixed
-# here and a rerun gives the same wires. At 8 threads the first pass took
-# 69 and 75 minutes, and the second was 30% done after 28 (runs 06, 07).
-set_thread_count 8
+# here and a rerun gives the same wires. At 8 threads run 09's first pass
+# took 55 minutes and 23 GB. Twelve threads leave the machine's memory
+# room for one route at a time.
+set_thread_count 12
 set end_iteration [expr {[info exists ::env(VDU_DROUTE_END_ITER)] ? $::env(VDU_DROUTE_END_ITER) : 64}]
 detailed_route \
   -output_drc $reports/route_drc.rpt \
