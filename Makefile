@@ -29,7 +29,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
-        bank-slack-final ir-tiles test-ir-tiles test-pin-order route-markers test-route-markers \
+        bank-slack-final ir-tiles ir-layers test-ir-tiles test-pin-order route-markers test-route-markers \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -228,7 +228,7 @@ signoff: $(BUILD)/final.odb
 # Every own check on the final database and netlist, and on the sign-off
 # run's SPEF and IR files
 checks-final: $(BUILD)/final.odb
-	$(MAKE) -k check-final fourstate scan-shift dequeue-final bank-slack-final ir-tiles
+	$(MAKE) -k check-final fourstate scan-shift dequeue-final bank-slack-final ir-tiles ir-layers
 
 bank-slack-final: $(BUILD)/final.odb
 	$(MAKE) bank-slack BANK_SLACK_DB=$(BUILD)/final.odb BANK_SLACK_OUT=build/bank_slack_final \
@@ -244,6 +244,16 @@ ir-tiles:
 
 test-ir-tiles:
 	python3 tests/cases/ir_tiles_faults.py
+
+# Drop of each tile's worst node split by layer, from the network and
+# currents of the sign-off IR run
+ir-layers:
+	@mkdir -p build/ir_tiles
+	for net in VDD VSS; do \
+	  IR_RUN=$(SIGNOFF_OUT) IR_NET=$$net IR_SPICE=build/ir_tiles/$$net.sp \
+	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/ir_network.tcl || exit 1; \
+	done
+	python3 scripts/ir_layers.py $(SIGNOFF_OUT)/ir build/ir_tiles $(IR_SUPPLY) build/ir_tiles/ir_layers.rst
 
 # Router markers by rule, layer, region, cell and pin, for the run record
 route-markers: $(BUILD)/route.odb

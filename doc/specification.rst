@@ -394,17 +394,64 @@ Each is below the 1,212 ps left by the period and setup uncertainty.
 9 Power and IR drop
 ===================
 
-Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
-M2 rails, M5 and M6 straps, sparse M7 straps so that the directions alternate
-from M5 up, and an M8 and M9 mesh, with macro grids joining the macros' M4
-power pins to the M5 straps. Rails and straps on M1 to M5 are cut around the
-keep-out. For the drop analysis each 64x64 macro adds 1.2 mW and each 32x46
-macro 0.6 mW (21.6 mW in all), which are estimates because the models carry no
-power. The grid is fed at the chip's bumps, modelled as source points on the M9
-straps at a 50 um pitch for each rail. Two macro pairs per 50 um of row draw
-4.8 mW, about 2.8 W/mm2 over the row against a block average near 1 W/mm2, so
-the M8 and M9 straps are denser over the rows and the drop is reported for each
-row tile. The drop limit is 3% per rail.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, M5 and M6 straps, sparse M7 straps so that the directions
+alternate from M5 up, and a mesh of wide M8 and M9 straps. Every macro has
+its own grid, which joins its M4 power pins through M5 and M6 straps to two
+M7 strap pairs over the macro, and those meet the M8 straps. A macro's
+current therefore never runs sideways through M6 to a distant M7 strap.
+Rails and straps on M1 to M5 are cut around the keep-out. The straps are
+listed below, with the pitch of one VDD and VSS pair.
+
+.. table:: Power straps
+
+   =====  ==========  ==========  ==========  ======================================
+   layer  direction   width (um)  pitch (um)  where
+   =====  ==========  ==========  ==========  ======================================
+   M1     horizontal  0.018       0.54        rails on every row
+   M2     horizontal  0.018       0.54        rails on every row
+   M5     vertical    0.12        5.4         core
+   M5     vertical    0.12        1.08        over each macro
+   M6     horizontal  0.288       5.4         core
+   M6     horizontal  0.288       2.7         over each macro
+   M7     vertical    0.544       21.6        core
+   M7     vertical    0.544       4.0, 3.0    over each 64x64 and 32x46 macro
+   M8     horizontal  2.0         6.0         whole block
+   M9     vertical    2.0         6.25        whole block
+   =====  ==========  ==========  ==========  ======================================
+
+M8 and M9 straps are 2 um wide, the largest width that the technology
+allows, at the least spacing that this width allows (1 um), so each rail has
+a third of each layer. M9 has 0.4 ohm a square in the drop analysis, and the
+straps of one rail are 6.25 um apart, so a strap carries a large current
+only near a bump.
+
+The grid is fed at the chip's bumps, on a 50 um pitch for each rail, with
+16 um square pads. The bumps lie in four rows, and every row holds both
+rails, so each macro row has a row of VDD and VSS bumps over its inner half.
+Their centres are listed below in die coordinates.
+
+.. table:: Bump map
+
+   ====  ==========================  ==========================
+   rail  x (um)                      y (um)
+   ====  ==========================  ==========================
+   VDD   9.625, 59.625, 109.625      23, 73, 123, 173
+   VSS   31.5, 81.5, 131.5           23, 73, 123, 173
+   ====  ==========================  ==========================
+
+The VDD M9 straps lie at x = 3.375 + 6.25k um and the VSS straps at
+x = 6.5 + 6.25k um, so each pad covers three straps of its own rail. The drop
+analysis feeds every pad at points 2 um apart along those three straps,
+because one point for each bump reads about twice the drop of the thin M9.
+
+For the drop analysis each 64x64 macro adds 1.2 mW and each 32x46 macro
+0.6 mW (21.6 mW in all), which are estimates because the models carry no
+power. Sign-off adds the clock-pin energy of the macros' Liberty (about
+4.3 to 4.5 mW a macro), so the macros draw 111.2 mW of the block's 132 mW in
+the analysis, and the two macro rows draw about 11 W/mm2. The drop limit is
+3% per rail, 18.9 mV at SS, and it is checked for each tile of the macro
+rows and the middle band.
 
 10 Targets
 ==========
