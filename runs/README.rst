@@ -31,14 +31,16 @@ run 05 uses 4.
    08   4c34c45  clock tree          +20.8      0               +2.8 FF  not run   not run  12,891
    09   482ab19  GDS, one router     -6.0       -12.5           -3.2 FF  0         17,953   12,944
                  pass, sign-off
+   10   317e65b  global route        +2.5       0               +3.2 FF  0         not run  12,925
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,
 ``03-trial-placement.rst``, ``05-clock-tree.rst``, ``06-first-pass.rst``,
-which also covers run 07, ``08-chain-order.rst`` and ``09-spread-route.rst``.
+which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst`` and ``10-pin-order.rst``.
 Run 09's timing and DRC count are the sign-off run's on extracted
 parasitics (router markers after its first pass), and its area is the
-routed design area. Run 08's timing is after
+routed design area. Run 10's timing is from global-route parasitics after
+repair, with run 09's power grid. Run 08's timing is after
 the clock tree and repair, with placement parasitics. For runs 06 and 07 the timing is from global-route
 parasitics after repair, the DRC count is the router's after its first pass,
 and the area is after global routing. Run 04 is the CI flow from a clean checkout after
