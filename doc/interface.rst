@@ -324,7 +324,10 @@ Any encoding that the rules above do not make legal, including every encoding
 outside the two vector opcode groups, is illegal. An illegal instruction makes
 exactly one micro-op with the illegal flag set and allocates no version, so
 the exception reaches the reorder buffer through the lanes in program order.
-Register-group alignment and overlap are not checked by the block.
+Register-group alignment and overlap are not checked by the block. Bit 25
+(vm) is not checked either, so the vm=0 encodings that RVV 1.0 reserves for
+``vmv.x.s``, ``vmv.s.x``, ``vfmv.f.s`` and ``vfmv.s.f`` decode as their vm=1
+forms.
 
 5 Configuration versions
 ========================

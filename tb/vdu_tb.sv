@@ -1435,11 +1435,34 @@ module vdu_tb;
       push({7'(rnd(64, 95)), 25'($urandom())} & 32'hFFFF_FFFF | 32'h0000_7057, 64'(rnd(0, 300)), 64'd0, 1);
   endfunction
 
+  // Unary groups, selected by the vs1 or vs2 field
+  function automatic logic [31:0] random_unary();
+    logic [4:0] extend_codes[6] = '{VZEXT_VF2, VSEXT_VF2, VZEXT_VF4, VSEXT_VF4, VZEXT_VF8, VSEXT_VF8};
+    logic [4:0] float_codes[4]  = '{VFSQRT, VFRSQRT7, VFREC7, VFCLASS};
+    int         vd;
+    int         vs2;
+    bit         vm;
+    vd  = rnd(0, 31);
+    vs2 = rnd(0, 31);
+    vm  = 1'(rnd(0, 1));
+    case (rnd(0, 6))
+      0, 1:    return vunary(VXUNARY0, MVV, extend_codes[rnd(0, 5)], vd, vs2, vm);
+      2, 3:    return vunary(VFUNARY1, FVV, float_codes[rnd(0, 3)], vd, vs2, vm);
+      4:       return vunary(VFUNARY0, FVV, 5'(rnd(0, 23)), vd, vs2, vm);
+      5:       return vunary(VWFUNARY0, FVV, VFMV_F_S, vd, vs2);
+      default: return vunary(VWFUNARY0, FVF, 5'(rnd(0, 31)), vd, 0);
+    endcase
+  endfunction
+
   function automatic void push_random_arith();
     logic [2:0] f3;
     logic [5:0] f6;
     int         vs1;
     int         vs2;
+    if (chance(10)) begin
+      push(random_unary());
+      return;
+    end
     do
       f3 = 3'(rnd(0, 7));
     while (f3 == 3'b111);
@@ -1615,13 +1638,15 @@ module vdu_tb;
 
   // Configuration-dependent instruction behind a vset
   function automatic void push_dependent();
-    case (rnd(0, 6))
+    case (rnd(0, 8))
       0: push_op(6'h00, IVV);
       1: push(opv(6'h31, MVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
       2: push(opv(6'h00, FVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
       3: push(opv(6'h12, MVV, rnd(0, 31), rnd(0, 31), 5'b00010));
       4: push(opv(6'h0E, IVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
       5: push(vmem(0, rnd(0, 1), 2'b10, 5'(rnd(0, 31)), rnd(1, 31), width_code(rnd(0, 3)), rnd(0, 31)));
+      6: push(vunary(VXUNARY0, MVV, chance(50) ? VZEXT_VF4 : VSEXT_VF4, rnd(0, 31), rnd(0, 31)));
+      7: push(random_unary());
       default: push(opv(6'h2C, IVV, rnd(0, 31), rnd(0, 31), rnd(0, 31)));
     endcase
   endfunction
@@ -1759,6 +1784,7 @@ module vdu_tb;
     Insn survivor;
     Insn victim;
     int  start;
+    bit  covered[32];
 
     // Flush and retire in one cycle
     auto_retire = 0;
@@ -1888,6 +1914,43 @@ module vdu_tb;
     skipped_positions(16, 4, 0, 0);
     skipped_positions(26, 0, 1, 0);
     skipped_positions(26, 0, 1, 1);
+
+    // Rollback to the version that slot 1 of a vset pair made, for every
+    // version number; the restored vtype must be slot 1's
+    tag_gap_max = 1;
+    for (int round = 0; round < 40 && covered.sum() with (int'(item)) < 32; round++) begin
+      int  fill;
+      int  first;
+      Insn kept;
+      fill = 0;
+      while (fill < 31 && covered[(model.current.slot + 2 + fill) % 32])
+        fill++;
+      for (int i = 0; i < fill; i++)
+        push_vset(E32, M2);
+      wait_done(2000, "vsets ahead of the pair");
+
+      auto_retire = 0;
+      first = model.prog.size();
+      push_vset(E32, (round % 2) ? M8 : M1);
+      push_vset(E32, (round % 2) ? M1 : M8);
+      push_op(6'h00, IVV);
+      push_vset(E32, M4);
+      push_op(6'h00, IVV);
+      while (program_queue.size() > 0 || slot_count > 0)
+        step();
+      run(3);
+      kept = model.prog[first + 2];
+      expect_true(model.prog[first + 1].made != null && model.prog[first].cycle == model.prog[first + 1].cycle,
+                  "vset pair not dispatched in one cycle");
+      covered[model.prog[first + 1].made.slot] = 1;
+      flush_at(kept.tag);
+      run(6);
+      auto_retire = 1;
+      for (int i = 0; i < 4; i++)
+        push_op(6'h00, IVV);
+      wait_done(2000, "work after the rollback to a slot-1 version");
+    end
+    expect_true(covered.sum() with (int'(item)) == 32, "rollback to a slot-1 version not reached for every version");
   endtask
 
   // Rounds of eleven LMUL=4 instructions (44 micro-ops) behind load A, each
@@ -2144,6 +2207,73 @@ module vdu_tb;
     audit_credits("after the packet tests");
   endtask
 
+  // Unary-group encodings with the UNARY_CASES column that gives their
+  // count, or -1 where no vtype makes them legal
+  typedef struct {
+    logic [31:0] enc;
+    int          column;
+  } unary_probe_t;
+
+  function automatic void unary_probes(ref unary_probe_t probes[$]);
+    probes.delete();
+    probes.push_back('{vunary(VXUNARY0, MVV, VZEXT_VF4, rnd(0, 31), rnd(0, 31)), 1});
+    probes.push_back('{vunary(VXUNARY0, MVV, VSEXT_VF4, rnd(0, 31), rnd(0, 31), 0), 1});
+    probes.push_back('{vunary(VXUNARY0, MVV, VZEXT_VF2, rnd(0, 31), rnd(0, 31)), 0});
+    probes.push_back('{vunary(VXUNARY0, MVV, VSEXT_VF8, rnd(0, 31), rnd(0, 31)), 2});
+    probes.push_back('{vunary(VFUNARY1, FVV, VFSQRT, rnd(0, 31), rnd(0, 31)), 3});
+    probes.push_back('{vunary(VFUNARY1, FVV, VFRSQRT7, rnd(0, 31), rnd(0, 31)), 3});
+    probes.push_back('{vunary(VFUNARY1, FVV, VFREC7, rnd(0, 31), rnd(0, 31), 0), 3});
+    probes.push_back('{vunary(VFUNARY1, FVV, VFCLASS, rnd(0, 31), rnd(0, 31)), 3});
+    probes.push_back('{vunary(VWFUNARY0, FVV, VFMV_F_S, rnd(0, 31), rnd(0, 31)), 4});
+
+    // Neighbouring codes and forms that no vtype makes legal
+    probes.push_back('{vunary(VFUNARY1, FVV, 5'b00001, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VFUNARY1, FVV, 5'b00110, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VFUNARY1, FVV, 5'b10001, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VFUNARY1, FVF, VFSQRT, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VWFUNARY0, FVV, 5'b00001, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VXUNARY0, MVV, 5'b00001, rnd(0, 31), rnd(0, 31)), -1});
+    probes.push_back('{vunary(VXUNARY0, MVX, VZEXT_VF4, rnd(0, 31), rnd(0, 31)), -1});
+  endfunction
+
+  function automatic int unary_count(int row, int column);
+    case (column)
+      0:       return int'(UNARY_CASES[row].extend2);
+      1:       return int'(UNARY_CASES[row].extend4);
+      2:       return int'(UNARY_CASES[row].extend8);
+      3:       return int'(UNARY_CASES[row].float_unary);
+      4:       return int'(UNARY_CASES[row].float_move);
+      default: return 0;
+    endcase
+  endfunction
+
+  // The model's decode of the unary groups against the typed-in counts
+  function automatic void check_unary_model();
+    unary_probe_t probes[$];
+    int           checked;
+    checked = 0;
+    unary_probes(probes);
+    foreach (UNARY_CASES[row]) begin
+      logic [8:0] vtype;
+      vtype = UNARY_CASES[row].vtype[8] ? VTYPE_VILL : {1'b0, UNARY_CASES[row].vtype[7:0]};
+      foreach (probes[k]) begin
+        decode_t result;
+        int      got;
+        int      want;
+        result = decode(probes[k].enc, 64'd0, 64'd0, vtype);
+        got    = (result.kind == K_ILLEGAL) ? 0 : result.count;
+        want   = unary_count(row, probes[k].column);
+        if (result.kind != K_ILLEGAL && result.kind != K_NORMAL)
+          fail($sformatf("model decodes %08x as kind %0d", probes[k].enc, result.kind));
+        if (got != want)
+          fail($sformatf("model decodes %08x under vtype %03x to %0d micro-ops, expected %0d (0 is illegal)",
+                         probes[k].enc, vtype, got, want));
+        checked++;
+      end
+    end
+    $display("unary decode table: %0d cases checked against the model", checked);
+  endfunction
+
   // Illegal encodings and the vill state
   task automatic test_illegal();
     tag_gap_max = 1;
@@ -2260,6 +2390,24 @@ module vdu_tb;
             run(2);
           end
       wait_done(4000, "indexed memory behind a vset of the same cycle");
+    end
+
+    // Unary groups under every vtype and under vill, behind a vset in the
+    // same cycle and then in both slots
+    check_unary_model();
+    foreach (UNARY_CASES[row]) begin
+      unary_probe_t probes[$];
+      unary_probes(probes);
+      foreach (probes[k]) begin
+        push(vsetvli(1, 2, UNARY_CASES[row].vtype), 64'(rnd(0, 300)), 64'd0, 1);
+        push(probes[k].enc);
+      end
+      foreach (probes[k])
+        push(probes[k].enc);
+      push_op(6'h00, IVV);
+      foreach (probes[k])
+        push(probes[k].enc);
+      wait_done(4000, "unary groups");
     end
 
     // Random encodings, mostly illegal

@@ -78,8 +78,74 @@ package vdu_tb_pkg;
     return {3'(nf), 1'b0, mop, 1'b1, field, 5'(rs1), width, 5'(vd), store ? OP_STORE : OP_LOAD};
   endfunction
 
+  // Unary groups: funct6 and the vs1 field that selects the operation
+  localparam logic [5:0] VWFUNARY0 = 6'h10;
+  localparam logic [5:0] VXUNARY0  = 6'h12;
+  localparam logic [5:0] VFUNARY0  = 6'h12;
+  localparam logic [5:0] VFUNARY1  = 6'h13;
+
+  localparam logic [4:0] VFMV_F_S  = 5'b00000;
+  localparam logic [4:0] VZEXT_VF8 = 5'b00010;
+  localparam logic [4:0] VSEXT_VF8 = 5'b00011;
+  localparam logic [4:0] VZEXT_VF4 = 5'b00100;
+  localparam logic [4:0] VSEXT_VF4 = 5'b00101;
+  localparam logic [4:0] VZEXT_VF2 = 5'b00110;
+  localparam logic [4:0] VSEXT_VF2 = 5'b00111;
+  localparam logic [4:0] VFSQRT    = 5'b00000;
+  localparam logic [4:0] VFRSQRT7  = 5'b00100;
+  localparam logic [4:0] VFREC7    = 5'b00101;
+  localparam logic [4:0] VFCLASS   = 5'b10000;
+
+  function automatic logic [31:0] vunary(logic [5:0] f6, logic [2:0] f3, logic [4:0] code, int vd, int vs2,
+                                         bit vm = 1);
+    return {f6, vm, 5'(vs2), code, f3, 5'(vd), OP_V};
+  endfunction
+
   function automatic logic [31:0] packet_word(int register, int value);
     return {22'd0, 2'(value), 6'd0, 2'(register)};
   endfunction
+
+  // ========================================================================
+  // Expected decode of the unary groups
+  // ========================================================================
+
+  // Micro-op counts typed in from the interface's arithmetic classes, 0 for
+  // illegal. The source of vzext.vfN and vsext.vfN is SEW/N wide at LMUL/N,
+  // which must be at least 8 bits and 1/8. The OPF forms need SEW 32 or 64,
+  // and vfmv.f.s reads one register.
+  typedef struct packed {
+    logic [10:0] vtype;
+    logic [3:0]  extend2;
+    logic [3:0]  extend4;
+    logic [3:0]  extend8;
+    logic [3:0]  float_unary;
+    logic [3:0]  float_move;
+  } unary_case_t;
+
+  localparam unary_case_t UNARY_CASES[23] = '{
+    '{11'h100,          4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  MF8}, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  MF4}, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  MF2}, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  M1},  4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  M2},  4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  M4},  4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E8,  M8},  4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, MF4}, 4'd1, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, MF2}, 4'd1, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, M1},  4'd1, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, M2},  4'd2, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, M4},  4'd4, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E16, M8},  4'd8, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{{5'd0, E32, MF2}, 4'd1, 4'd1, 4'd0, 4'd1, 4'd1},
+    '{{5'd0, E32, M1},  4'd1, 4'd1, 4'd0, 4'd1, 4'd1},
+    '{{5'd0, E32, M2},  4'd2, 4'd2, 4'd0, 4'd2, 4'd1},
+    '{{5'd0, E32, M4},  4'd4, 4'd4, 4'd0, 4'd4, 4'd1},
+    '{{5'd0, E32, M8},  4'd8, 4'd8, 4'd0, 4'd8, 4'd1},
+    '{{5'd0, E64, M1},  4'd1, 4'd1, 4'd1, 4'd1, 4'd1},
+    '{{5'd0, E64, M2},  4'd2, 4'd2, 4'd2, 4'd2, 4'd1},
+    '{{5'd0, E64, M4},  4'd4, 4'd4, 4'd4, 4'd4, 4'd1},
+    '{{5'd0, E64, M8},  4'd8, 4'd8, 4'd8, 4'd8, 4'd1}
+  };
 
 endpackage

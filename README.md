@@ -61,12 +61,15 @@ rows of `signoff/pending`.
 | ir | fail: VDD 10.8%, VSS 28.9% (at most 3%) |
 | frozen, antenna, rebuilt, levels, faults, record | not applicable; the record was written by this run |
 
-The coverage run never gives `vzext.vf4`/`vsext.vf4`, `vfmv.f.s` or the
-`VFUNARY1` group (`vfsqrt`, `vfrsqrt7`, `vfrec7`, `vfclass`) to the
-predecoder, nor reaches an in-flight head search that finds no entry. The
-two mutant survivors cannot be caught: bit 124 of a micro-op is reserved and
-always zero, and the cracker's free count resets to 4, which stage D only
-compares with 0 and 2, so the mutant's 6 acts the same.
+Since run 09 the bench's instruction mix has gained `vzext.vf4`/`vsext.vf4`,
+`vfmv.f.s` and the `VFUNARY1` group (`vfsqrt`, `vfrsqrt7`, `vfrec7`,
+`vfclass`) under every vtype, and the coverage check now reaches every line
+and branch. The two mutant survivors are equivalent. One holds bit 124 of the
+south row's read data at 0, which changes no micro-op because that bit is
+reserved and every queue entry is written with it at 0 (the proof cannot show
+this, because it cuts out the queue macros). The other resets the cracker's
+free count to 6 instead of 4, which stage D only compares with 0 and 2, so it
+acts the same.
 
 The project's own checks are listed below. Each fails on damaged inputs in
 `tests/cases/`, which the `test-` targets run.
