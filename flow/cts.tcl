@@ -80,17 +80,28 @@ for {set k 0} {$k < 16} {incr k} {
     lappend chain $flop
     set net [[$flop findITerm QN] getNet]
   }
-  # The load on the last QN net that leads through buffers to scan_out
+  # The load on the last QN net that leads through buffers to scan_out.
+  # Where the chain's last flop also drives logic, repair may have put
+  # scan_out behind buffers that the logic shares. The output buffer's own
+  # input then moves to the new last flop, and the shared buffers stay.
   set out_pin {}
+  set pending {}
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
+    if {[$iterm getIoType] eq "INPUT"} { lappend pending [list $iterm $iterm 1] }
+  }
+  while {[llength $pending] && $out_pin eq ""} {
+    lassign [lindex $pending 0] head iterm own
+    set pending [lrange $pending 1 end]
     set inst [$iterm getInst]
-    while {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ne "scan_out_buf$k"} {
-      set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
-      if {[llength $loads] != 1} break
-      set inst [[lindex $loads 0] getInst]
+    if {[$inst getName] eq "scan_out_buf$k"} {
+      set out_pin [expr {$own ? $head : $iterm}]
+      break
     }
-    if {[$inst getName] eq "scan_out_buf$k"} { set out_pin $iterm }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set loads [lsearch -all -inline -not [[[$inst findITerm Y] getNet] getITerms] [$inst findITerm Y]]
+    foreach load $loads {
+      lappend pending [list $head $load [expr {$own && [llength $loads] == 1}]]
+    }
   }
   if {$out_pin eq ""} { error "cts: chain $k does not reach scan_out_buf$k" }
 
