@@ -120,7 +120,7 @@ check-floorplan: $(BUILD)/place.odb
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on each damaged copy of the placed database.
-FAULTS = macro pin keepout slvt chain
+FAULTS = macro pin keepout wire slvt chain
 
 test-check-floorplan: $(BUILD)/place.odb
 	@for fault in $(FAULTS); do \
@@ -300,3 +300,6 @@ ci-layout: $(BUILD)/place.odb
 
 clean-layout:
 	rm -f $(BUILD)/*.odb
+
+# Hand-off views and their checks
+include flow/views.mk

@@ -73,20 +73,90 @@ if {[catch {source $root/flow/corners.tcl} message]} { stop "corners: $message" 
 set_case_analysis 0 [get_ports scan_en]
 if {$sdc_extra ne "" && [catch {read_sdc $sdc_extra} message]} { stop "read_sdc: $message" }
 
-# A SPEF that leaves a driver without parasitics was written for another
-# netlist, so the table would be wrong.
+# A SPEF that leaves a loaded net without parasitics was written for
+# another netlist, so the table would be wrong. Extraction writes no net
+# that has only its driver (unused macro read-data bits), and such a net is
+# on no path, so it is counted and left out.
+# Instance names keep their escaped brackets in the database, and port
+# and pin names do not.
+proc net_of {name} {
+  set block [ord::get_db_block]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL"} { stop "annotation report names $name, which is no pin or port" }
+    return [list [$bterm getNet] $bterm]
+  }
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { stop "annotation report names $name, whose instance is not in the database" }
+  set iterm [$inst findITerm [string map {\\ {}} [string range $name [expr {$slash + 1}] end]]]
+  if {$iterm eq "NULL"} { stop "annotation report names $name, whose pin is not in the database" }
+  return [list [$iterm getNet] $iterm]
+}
+
+proc load_count {net driver} {
+  if {$net eq "NULL"} { return 0 }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm getIoType] in {INPUT INOUT}} { incr count }
+  }
+  foreach bterm [$net getBTerms] {
+    if {$bterm ne $driver && [$bterm getIoType] in {OUTPUT INOUT}} { incr count }
+  }
+  return $count
+}
+
 proc check_annotation {} {
   set report $::out/annotation.txt
   report_parasitic_annotation -report_unannotated > $report
   set channel [open $report]
-  set text [read $channel]
+  set lines [split [read $channel] \n]
   close $channel
-  if {![regexp {Found (\d+) unannotated drivers} $text -> missing] ||
-      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-    stop "unparsed annotation report $report"
+
+  set section ""
+  set seen {}
+  set listed {missing {} partial {}}
+  foreach line $lines {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+      set section missing
+      dict set seen missing $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+      dict set seen partial $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+      dict lappend listed $section $name
+    } elseif {[string trim $line] ne ""} {
+      stop "unparsed line '$line' in $report"
+    }
   }
-  if {$missing || $partial} {
-    fail "SPEF leaves $missing drivers unannotated and $partial partly annotated ($report)"
+  foreach section {missing partial} {
+    if {![dict exists $seen $section]} { stop "no $section count in $report" }
+    if {[llength [dict get $listed $section]] != [dict get $seen $section]} {
+      stop "$report lists [llength [dict get $listed $section]] $section drivers and counts [dict get $seen $section]"
+    }
+  }
+
+  set unloaded 0
+  set loaded {}
+  set channel [open $::out/unannotated.txt w]
+  foreach name [dict get $listed missing] {
+    lassign [net_of $name] net driver
+    if {[load_count $net $driver]} {
+      lappend loaded $name
+      puts $channel "loaded    $name"
+    } else {
+      incr unloaded
+      puts $channel "unloaded  $name"
+    }
+  }
+  close $channel
+  set partial [dict get $listed partial]
+  set ::unloaded_drivers $unloaded
+  if {[llength $loaded]} {
+    fail "SPEF leaves [llength $loaded] loaded nets unannotated, first [lindex $loaded 0] ($::out/unannotated.txt)"
+  }
+  if {[llength $partial]} {
+    fail "SPEF annotates [llength $partial] nets in part, first [lindex $partial 0] ($report)"
   }
 }
 
@@ -99,7 +169,7 @@ if {$spef_slow ne ""} {
   }
   check_annotation
   set parasitics "extracted"
-  set parasitic_source "SPEF $spef_slow at SS, $spef_fast at FF"
+  set parasitic_source "SPEF $spef_slow at SS, $spef_fast at FF, $::unloaded_drivers unloaded driver pins left out"
 } elseif {$spef_fast ne ""} {
   stop "a fast SPEF without a slow one"
 } else {
@@ -110,25 +180,48 @@ if {$spef_slow ne ""} {
 set clocking [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 
 # --------------------------------------------------------------------------
-# Micro-op ports
+# Output registers
 # --------------------------------------------------------------------------
 
-# Read data leaves at the uop_ outputs on the east edge, so the distance
-# runs to their mean location.
-set port_count 0
-set port_x 0.0
-set port_y 0.0
-foreach bterm [$block getBTerms] {
-  if {![string match uop_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-  if {![llength [$bterm getBPins]]} continue
-  set box [$bterm getBBox]
-  set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  incr port_count
+# Read data ends in the uop_data output registers at the east edge, so the
+# distance runs to their mean location. Each is found from its port through
+# the port buffer.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { return $inst }
+      if {$type ni {POWER GROUND} && [$iterm getIoType] eq "INPUT"} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
 }
-if {!$port_count} { stop "no placed uop_ output port" }
-set port_x [expr {$port_x / $port_count}]
-set port_y [expr {$port_y / $port_count}]
+
+set register_count 0
+set register_x 0.0
+set register_y 0.0
+foreach bterm [$block getBTerms] {
+  if {![string match uop_data* [$bterm getName]]} continue
+  set inst [port_register $bterm]
+  if {$inst eq ""} { stop "no register behind port [$bterm getName]" }
+  set box [$inst getBBox]
+  set register_x [expr {$register_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set register_y [expr {$register_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr register_count
+}
+if {!$register_count} { stop "no uop_data output register" }
+set register_x [expr {$register_x / $register_count}]
+set register_y [expr {$register_y / $register_count}]
 
 # --------------------------------------------------------------------------
 # Queue macros by bank
@@ -200,20 +293,27 @@ proc untimed {pins} {
 set path_file $out/bank_slack_paths.txt
 file delete $path_file
 
+# Pins of each read-path kind, by the macro's pin name
+set kinds {
+  address raddr_in  -to      read-address
+  enable  ren_in    -to      read-enable
+  data    rdata_out -through read-data
+}
+
 set rows {}
 set farthest_bank ""
 set farthest_distance -1
 foreach bank [lsort -integer [dict keys $banks]] {
-  set macros    [dict get $banks $bank]
-  set address   {}
-  set read_data {}
-  set distance  0.0
+  set macros   [dict get $banks $bank]
+  set pins     {address {} enable {} data {}}
+  set distance 0.0
 
   foreach cell $macros {
     foreach pin [get_pins -of_objects $cell] {
       set lib_pin [get_property $pin lib_pin_name]
-      if {[regexp {^(raddr_in|ren_in)} $lib_pin]} { lappend address $pin }
-      if {[regexp {^rdata_out} $lib_pin]} { lappend read_data $pin }
+      foreach {kind prefix direction label} $kinds {
+        if {[string match $prefix* $lib_pin]} { dict lappend pins $kind $pin }
+      }
     }
 
     # Distance from the mean of the read-data pins, the farther half counting
@@ -229,7 +329,7 @@ foreach bank [lsort -integer [dict keys $banks]] {
       incr pin_count
     }
     if {!$pin_count} { stop "[get_full_name $cell] has no rdata_out pin" }
-    set reach [expr {abs($port_x - $pin_x / $pin_count) + abs($port_y - $pin_y / $pin_count)}]
+    set reach [expr {abs($register_x - $pin_x / $pin_count) + abs($register_y - $pin_y / $pin_count)}]
     if {$reach > $distance} { set distance $reach }
   }
   if {$distance > $farthest_distance} {
@@ -237,44 +337,34 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set farthest_bank $bank
   }
 
-  # Worst path of each kind, listed in full beside the table
-  set results [dict create]
-  foreach {kind side corner direction pins} [list \
-      address_setup max slow -to      $address \
-      data_setup    max slow -through $read_data \
-      address_hold  min fast -to      $address \
-      data_hold     min fast -through $read_data] {
-    dict set results $kind [worst_path $side $corner $direction $pins]
-    if {![llength $pins]} continue
-    set channel [open $path_file a]
-    puts $channel "\n=== bank $bank $kind ($corner) ==="
-    close $channel
-    report_checks $direction $pins -path_delay $side -scenes $corner \
-      -fields {slew cap fanout} -digits 1 >> $path_file
+  # Setup at SS and hold at FF of each kind, listed in full beside the table
+  set row [list $bank $distance]
+  set counts {}
+  set routes {}
+  foreach {kind prefix direction label} $kinds {
+    set kind_pins [dict get $pins $kind]
+    foreach {check side corner} {setup max slow hold min fast} {
+      lassign [worst_path $side $corner $direction $kind_pins] count slack route
+      lappend row $slack
+      if {$check eq "setup"} {
+        lappend counts $count
+        lappend routes $kind $route
+        if {!$count} { fail "bank $bank has no timed $label path" }
+      }
+      if {$slack ne "" && $slack < 0} {
+        fail [format "bank %d %s %s slack %.1f ps" $bank $label $check $slack]
+      }
+      if {![llength $kind_pins]} continue
+      set channel [open $path_file a]
+      puts $channel "\n=== bank $bank $kind $check ($corner) ==="
+      close $channel
+      report_checks $direction $kind_pins -path_delay $side -scenes $corner \
+        -fields {slew cap fanout} -digits 1 >> $path_file
+    }
+    set lost [untimed $kind_pins]
+    if {$lost} { fail "bank $bank has $lost $label pins without a timed path" }
   }
-  lassign [dict get $results address_setup] address_paths address_setup address_end
-  lassign [dict get $results data_setup]    data_paths data_setup data_end
-  lassign [dict get $results address_hold]  address_hold_paths address_hold
-  lassign [dict get $results data_hold]     data_hold_paths data_hold
-
-  if {!$address_paths} { fail "bank $bank has no timed read-address path" }
-  if {!$data_paths} { fail "bank $bank has no timed read-data path" }
-  set lost_address [untimed $address]
-  set lost_data    [untimed $read_data]
-  if {$lost_address} { fail "bank $bank has $lost_address read-address pins without a timed path" }
-  if {$lost_data} { fail "bank $bank has $lost_data read-data pins without a timed path" }
-
-  set hold {}
-  foreach slack [list $address_hold $data_hold] {
-    if {$slack ne "" && ($hold eq "" || $slack < $hold)} { set hold $slack }
-  }
-  foreach {label slack} [list "read-address setup" $address_setup "read-data setup" $data_setup "hold at FF" $hold] {
-    if {$slack ne "" && $slack < 0} { fail [format "bank %d %s slack %.1f ps" $bank $label $slack] }
-  }
-
-  lappend rows [list $bank [llength $macros] $distance \
-    $address_paths $address_setup $data_paths $data_setup $hold \
-    $address_end $data_end]
+  lappend rows [list {*}$row [join $counts /] $routes]
 }
 
 # --------------------------------------------------------------------------
@@ -294,14 +384,15 @@ proc aligned {values widths flag} {
   return [string trimright [join $fields "  "]]
 }
 
-set header [list bank macros "distance (um)" "address paths" "address setup (ps)" \
-  "data paths" "data setup (ps)" "hold FF (ps)" farthest]
+set header [list bank "distance (um)" "address setup (ps)" "address hold (ps)" \
+  "enable setup (ps)" "enable hold (ps)" "data setup (ps)" "data hold (ps)" paths farthest]
 set lines {}
 foreach row $rows {
-  lassign $row bank macros distance address_paths address_setup data_paths data_setup hold
-  lappend lines [list $bank $macros [format "%.1f" $distance] $address_paths \
-    [slack_text $address_setup] $data_paths [slack_text $data_setup] [slack_text $hold] \
-    [expr {$bank eq $farthest_bank ? "yes" : ""}]]
+  lassign $row bank distance
+  set line [list $bank [format "%.1f" $distance]]
+  foreach slack [lrange $row 2 7] { lappend line [slack_text $slack] }
+  lappend line [lindex $row 8] [expr {$bank eq $farthest_bank ? "yes" : ""}]
+  lappend lines $line
 }
 
 set widths {}
@@ -323,13 +414,16 @@ set text [list $title "" \
   "database    $db_path" \
   "parasitics  $parasitic_source" \
   "clock       $clocking" \
-  [format "uop ports   %d outputs, mean at (%.1f, %.1f) um" $port_count $port_x $port_y] \
+  [format "registers   %d uop_data output registers, mean at (%.1f, %.1f) um" \
+    $register_count $register_x $register_y] \
+  "paths       timed endpoints of the address, enable and read-data pins" \
   "" [aligned $header $widths ""] [aligned $dashes $widths ""]]
 foreach line $lines { lappend text [aligned $line $widths ""] }
 lappend text "" "Worst setup paths"
 foreach row $rows {
-  lappend text "  bank [lindex $row 0] address  [lindex $row 8]"
-  lappend text "  bank [lindex $row 0] data     [lindex $row 9]"
+  foreach {kind route} [lindex $row 9] {
+    lappend text [format "  bank %d %-8s %s" [lindex $row 0] $kind $route]
+  }
 }
 
 set rst [list ".. table:: $title ([file tail $db_path], $parasitics parasitics, $clocking clock)" "" \

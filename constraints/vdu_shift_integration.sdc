@@ -1,0 +1,51 @@
+# ==========================================================================
+# vdu_shift_integration.sdc  Scan shift mode for the core (ps, fF)
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Shift clock
+# --------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 38 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# scan_en stays high for the whole of shift, so only the chain paths and
+# the ports are timed here. The functional mode times the rest.
+set_case_analysis 1 [get_ports scan_en]
+
+# OCV and macro derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have only a typical view, so they take twice the cells' margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+# --------------------------------------------------------------------------
+# Every port, at half the shift period
+# --------------------------------------------------------------------------
+
+# The core's own cells drive the ports, so no driving cell is set: the
+# timing model would count its delay into every arc. The slews are near
+# those that the block's sign-off driver (BUFx4) gives at SS.
+set_input_transition 15 [all_inputs -no_clocks]
+set_input_transition 60 [get_ports clk]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max 5000 [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0    [all_outputs]

@@ -1,0 +1,108 @@
+# ==========================================================================
+# views.mk  Hand-off views of the final database and their checks
+# ==========================================================================
+
+VIEWS        = $(BUILD)/views
+VIEW_MODES   = func shift
+VIEW_CORNERS = SS FF
+VIEW_LIBS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vdu_$(mode)_$(corner).lib))
+VIEW_FILES   = $(VIEWS)/vdu.gds $(VIEWS)/vdu.v $(VIEWS)/vdu.lef \
+               $(VIEWS)/vdu_SS.spef $(VIEWS)/vdu_FF.spef \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS)/vdu_$(mode).sdc) $(VIEW_LIBS)
+VIEW_CHECKS  = $(BUILD)/views_check
+VIEW_SCRATCH = LIBERTY_SCRATCH=$(BUILD)/views_liberty
+
+.PHONY: views check-views check-abstract check-timing-model test-abstract test-timing-model
+
+views: $(VIEW_FILES)
+
+# --------------------------------------------------------------------------
+# GDS, netlist and parasitics
+# --------------------------------------------------------------------------
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+
+$(VIEWS)/vdu.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/vdu.v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Sign-off's extraction: the platform's rules and via resistances. ASAP7
+# has one RC set, so SS and FF take the same parasitics.
+$(VIEWS)/vdu_SS.spef: $(BUILD)/final.odb flow/views/spef.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(STAGE_ENV) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$@ \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/spef.tcl \
+	  > $(LOGS)/views_spef.log 2>&1 || (tail -20 $(LOGS)/views_spef.log; exit 1)
+
+$(VIEWS)/vdu_FF.spef: $(VIEWS)/vdu_SS.spef
+	cp $< $@
+
+# --------------------------------------------------------------------------
+# Constraints, abstract and timing models
+# --------------------------------------------------------------------------
+
+$(VIEWS)/vdu_%.sdc: constraints/vdu_%_integration.sdc
+	@mkdir -p $(VIEWS)
+	{ echo "# vdu_$*.sdc  copied by flow/views.mk from $<"; cat $<; } > $@
+
+$(VIEWS)/vdu.lef: $(BUILD)/final.odb flow/views/abstract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(STAGE_ENV) VIEW_DB=$(BUILD)/final.odb VIEW_LEF=$@ \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/abstract.tcl \
+	  > $(LOGS)/views_abstract.log 2>&1 || (tail -20 $(LOGS)/views_abstract.log; exit 1)
+
+# view_lib(mode, corner): one session each
+define view_lib
+$(VIEWS)/vdu_$(1)_$(2).lib: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+  flow/views/timing_model.tcl flow/views/libraries.tcl
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
+	  VIEW_SDC=constraints/vdu_$(1)_integration.sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/timing_model.tcl \
+	  > $(LOGS)/views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/views_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
+
+# --------------------------------------------------------------------------
+# Checks of the views
+# --------------------------------------------------------------------------
+
+check-views: check-abstract check-timing-model
+
+check-abstract: $(VIEWS)/vdu.lef
+	ABSTRACT_DB=$(BUILD)/final.odb ABSTRACT_LEF=$(VIEWS)/vdu.lef \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_abstract.tcl
+
+# Flat timing of the routed block, one table a mode and corner
+define flat_table
+$(VIEW_CHECKS)/flat_$(1)_$(2).tsv: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+  scripts/check_timing_model.tcl flow/views/libraries.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) TIMING_MODEL_PART=flat TIMING_MODEL_CORNER=$(2) TIMING_MODEL_TABLE=$$@ \
+	  TIMING_MODEL_DB=$(BUILD)/final.odb TIMING_MODEL_SPEF=$(VIEWS)/vdu_$(2).spef \
+	  TIMING_MODEL_SDC=constraints/vdu_$(1)_integration.sdc \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_timing_model.tcl \
+	  > $(VIEW_CHECKS)/flat_$(1)_$(2).log 2>&1 || (tail -20 $(VIEW_CHECKS)/flat_$(1)_$(2).log; exit 1)
+
+check-timing-model-$(1)-$(2): $(VIEW_CHECKS)/flat_$(1)_$(2).tsv $(VIEWS)/vdu_$(1)_$(2).lib $(VIEWS)/vdu.v
+	$(STAGE_ENV) TIMING_MODEL_PART=model TIMING_MODEL_CORNER=$(2) TIMING_MODEL_TABLE=$(VIEW_CHECKS)/flat_$(1)_$(2).tsv \
+	  TIMING_MODEL_LIB=$(VIEWS)/vdu_$(1)_$(2).lib TIMING_MODEL_NETLIST=$(VIEWS)/vdu.v \
+	  TIMING_MODEL_SDC=constraints/vdu_$(1)_integration.sdc \
+	  sta -no_init -no_splash -exit scripts/check_timing_model.tcl
+
+.PHONY: check-timing-model-$(1)-$(2)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_table,$(mode),$(corner)))))
+
+check-timing-model: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-timing-model-$(mode)-$(corner)))
+
+# Each check must fail on every damaged copy of its view.
+test-abstract: $(VIEWS)/vdu.lef
+	OPENROAD=$(OPENROAD) tests/cases/abstract_faults.sh $(BUILD)/final.odb $(VIEWS)/vdu.lef $(VIEW_CHECKS)/abstract_faults
+
+test-timing-model: $(VIEW_CHECKS)/flat_func_SS.tsv $(VIEW_CHECKS)/flat_func_FF.tsv $(VIEWS)/vdu_func_SS.lib $(VIEWS)/vdu_func_FF.lib $(VIEWS)/vdu.v
+	$(STAGE_ENV) tests/cases/timing_model_faults.sh $(VIEWS) $(VIEW_CHECKS) $(VIEW_CHECKS)/timing_model_faults
