@@ -123,8 +123,38 @@ foreach net [$block getNets] {
 if {$shapes} {
   fail "$shapes power shapes on M1 to M5 in the keep-out"
 }
-pass [format "keep-out at %.3f %.3f, 12 x 12 um: %d instances, %d low shapes" \
-  [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [llength $intruders] $shapes]
+
+# Signal and clock wires, a via counted on its lower layer
+set wires 0
+set iterator [odb::dbWirePathItr]
+set path     [odb::dbWirePath]
+set piece    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {![overlaps $shape $x0 $y0 $x1 $y1]} continue
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $low_layers} { incr wires }
+    }
+  }
+}
+if {$wires} {
+  fail "$wires signal wire shapes on M1 to M5 in the keep-out"
+}
+if {![llength $intruders] && !$shapes && !$wires} {
+  pass [format "keep-out at %.3f %.3f, 12 x 12 um: no instance, power shape or signal shape" \
+    [expr {$x0 / $dbu}] [expr {$y0 / $dbu}]]
+}
 
 # Pins by edge and prefix
 set edges {disp_ west csr_ west rob_ north clk north rst_n north uop_ east seq_ east lsu_ south scan_ south}

@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # FAULT names the damage: a queue macro turned upright, a west pin moved to
-# the north edge, a cell pushed into the monitor keep-out, or every cell
+# the north edge, a cell pushed into the monitor keep-out, a signal wire
+# run through it, or every cell
 # with an SLVT twin swapped to it, or one flop taken off its scan chain.
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
@@ -34,6 +35,23 @@ switch $::env(FAULT) {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
       $inst setLocation [expr {round(0.56 * [$die dx])}] [expr {round(0.46 * [$die dy])}]
+      break
+    }
+  }
+  wire {
+    set tech [ord::get_db_tech]
+    set x [expr {round(0.56 * [$die dx]) / 36 * 36 + 18}]
+    set y [expr {round(0.46 * [$die dy])}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+      set wire [odb::dbWire_create $net]
+      set encoder [odb::dbWireEncoder]
+      $encoder begin $wire
+      $encoder newPath [$tech findLayer M3] ROUTED
+      $encoder addPoint $x $y
+      $encoder addPoint $x [expr {$y + 2000}]
+      $encoder end
+      puts "wire: [$net getName] runs on M3 through the keep-out"
       break
     }
   }
