@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Timing repair on the routed database by flavour swaps
 # ==========================================================================
 
 source [file dirname [info script]]/load.tcl
@@ -8,6 +8,12 @@ source [file dirname [info script]]/corners.tcl
 
 set reports $build/reports
 file mkdir $reports
+
+# The three threshold flavours of an ASAP7 cell share its outline, pins and
+# metal, so swapping one for another leaves every wire as routed. A repair
+# that inserted or moved cells would need the detailed router again, which
+# on this block costs about as much as the first route, so the stage only
+# swaps flavours and stops if any cell was added, removed or moved.
 
 # --------------------------------------------------------------------------
 # Extracted slack
@@ -21,63 +27,132 @@ foreach corner {slow fast} {
 }
 report_corners eco_before $reports
 
-# Cells as routed, to find what the repair moves or resizes
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
 }
 
-# --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
+# A swap marks the cell's nets dirty in the global router, which must be
+# open for that.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement -verbose
 
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+# --------------------------------------------------------------------------
+# Flavour swaps
+# --------------------------------------------------------------------------
+
+# Neighbouring flavour of a cell, towards slow or fast
+proc swap_master {name direction} {
+  set steps [expr {$direction eq "slow" ? {_SL _L _L _R} : {_R _L _L _SL}}]
+  foreach {from to} $steps {
+    if {[string match *_ASAP7_75t$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc worst {check} {
+  if {$check eq "setup"} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  }
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+}
+
+# One round for the given check: every path under its margin gets one cell
+# swapped a flavour step, the first from the endpoint back to the launching
+# register that can step. A swap that takes the other check below its
+# margin, or below the slack that it had before the round, is taken back.
+# Returns the number of swaps.
+proc swap_round {check margin other_margin} {
+  # A swap makes the timer estimate the cell's nets again, so every round
+  # starts from the extraction.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/eco.spef
+  }
+  set other [expr {$check eq "setup" ? "hold" : "setup"}]
+  set floor [expr {min([worst $other], $other_margin)}]
+
+  # Any other timing query frees the path objects, so every path is read
+  # before the first swap. The path's pins run from the endpoint back to
+  # the clock source. The slack limit is in the SDC's unit (ps), the path's
+  # slack in seconds.
+  if {$check eq "setup"} {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $margin \
+      -group_path_count 2000 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay min -scenes fast -slack_max $margin \
+      -group_path_count 2000 -endpoint_path_count 1]
+  }
+  set candidates {}
+  foreach path_end $paths {
+    if {[$path_end slack] * 1e12 >= $margin} continue
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0} break
+      set inst [sta::find_instance [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst ni $cells} { lappend cells $inst }
+      if {[string match {SDF*} [get_property $inst ref_name]]} break
+    }
+    lappend candidates $cells
+  }
+
+  set direction [expr {$check eq "setup" ? "fast" : "slow"}]
+  set swaps 0
+  foreach cells $candidates {
+    foreach inst $cells {
+      set original [get_property $inst ref_name]
+      set next [swap_master $original $direction]
+      if {$next eq ""} continue
+      replace_cell $inst $next
+      if {[worst $other] < $floor} {
+        replace_cell $inst $original
+        continue
+      }
+      incr swaps
+      break
+    }
+  }
+  puts "eco: $check round, [llength $candidates] endpoints under $margin ps, $swaps swaps"
+  return $swaps
+}
+
+# Hold at FF first, then setup at SS, each for up to eight rounds
+set setup_margin 5.0
+set hold_margin  3.0
+foreach {check margin other_margin} [list hold $hold_margin $setup_margin setup $setup_margin $hold_margin] {
+  for {set round 1} {$round <= 8} {incr round} {
+    if {![swap_round $check $margin $other_margin]} break
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Same thread count as the route stage
-set_thread_count 8
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-
-write_db $::env(VDU_OUTPUT)
-
-# --------------------------------------------------------------------------
-# Reports on extracted parasitics
-# --------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+# The extraction is read again for the reports. The wires have not changed.
+global_route -end_incremental
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco.spef
 }
+
+# --------------------------------------------------------------------------
+# Check and write
+# --------------------------------------------------------------------------
+
+# A flavour swap keeps the cell's name up to its flavour suffix.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set footprint [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list $footprint [$inst getLocation]]} { incr moved }
+}
+if {$moved || [dict size $before] != [llength [$block getInsts]]} {
+  error "eco: $moved cells were added or moved, and their wires would need the router"
+}
+
 report_corners eco $reports
 report_clock_skew -setup
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.txt
 report_port_registers eco $reports
 report_design_area
+
+write_db $::env(VDU_OUTPUT)
