@@ -76,12 +76,17 @@ The project's own checks are listed below. Each fails on damaged inputs in
 
 | check | what it holds | last result |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | starting utilization, keep-out, pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass on the final database of run 09 |
+| `scripts/check_floorplan.tcl` | starting utilization, keep-out (cells, power shapes and signal wires on M1 to M5), pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | fail on the final database of run 09: 21 signal wire shapes in the keep-out (listed in `signoff/pending`); pass on run 11's placed database |
 | `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass, run 09 |
 | `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on the final netlist of run 09 |
 | `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass on the final database of run 09 |
-| `scripts/bank_slack.tcl` | per-bank read-path slack with the farthest bank marked | fail on run 09 with the sign-off SPEFs: 111 history-macro outputs drive unloaded nets, which the SPEF leaves out and the script counts as unannotated; its table gives address setup of at least 496.1 ps, data setup of at least 806.4 ps and hold at FF of at least 19.0 ps for every bank, +35.6 ps for bank 4, the farthest (listed in `signoff/pending`) |
+| `scripts/bank_slack.tcl` | per-bank read-path slack at SS and FF on address, enable and read data, with each bank's distance from the output registers and the farthest bank marked; unloaded driver pins are skipped, a loaded net without parasitics fails | pass on run 09 with the sign-off SPEFs (111 unloaded history-macro outputs skipped); bank 4, the farthest at 209.0 um, has +35.6 ps of address hold at FF |
 | `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | run 09: VDD 37 to 68 mV and VSS 106 to 182 mV in every tile, worst in the south row (table in `runs/09-spread-route.rst`) |
+| `scripts/ir_network.tcl`, `scripts/ir_layers.py` | each tile's worst drop split by layer, from the network and currents of the sign-off IR run | not yet run on a whole sign-off run |
+| `scripts/route_markers.tcl` | router markers by rule, layer, region, cell and pin | run 09's first pass: 16,811 markers (`runs/10-pin-order.rst`) |
+| `scripts/check_abstract.tcl` | abstract LEF against the database: pins on their edge, layer and position in the pin order table, keep-out free of obstruction on M1 to M5 | fail on run 09, whose pins predate the table and which has wires in the keep-out |
+| `scripts/check_timing_model.tcl` | Liberty models against flat timing on extracted parasitics, within 2 ps, per port group, mode and corner | pass on run 09 |
+| `flow/pins.tcl` | stops on a port missing from the pin order table, listed twice or unknown, and on a pin out of order | pass, run 11 |
 
 The block has one level, so flat timing is the level's own timing.
 
@@ -109,8 +114,8 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make congestion` | trial global route of the placed database |
 | `make cts` | clock tree, chains reordered by clock leaf, macros tapped ahead of the flops, repair at SS and FF |
 | `make groute` | global route and repair on its parasitics |
-| `make route` | detailed route |
-| `make eco` | repair on extracted parasitics of the routed database, with the changed nets routed again |
+| `make route` | detailed route at 12 threads |
+| `make eco` | hold and setup repair on extracted parasitics of the routed database by threshold-flavour swaps, which leave every wire in place |
 | `make final` | fill, final database, DEF, netlist and GDS |
 | `make signoff` | everything above, the whole `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
@@ -119,12 +124,14 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make scan-shift` | shift through every chain of the final netlist (`SCAN_NETLIST` names another) |
 | `make dequeue-stages` | register stages of the dequeue path in the placed netlist |
 | `make bank-slack` | per-bank read-path slack table of the final database (`bank-slack-final` with the sign-off SPEFs) |
-| `make ir-tiles` | worst static drop per tile over the macro rows, from the sign-off run's IR files |
+| `make ir-tiles` | worst static drop per tile over the macro rows, from the sign-off run's IR files (`ir-layers` splits it by layer) |
+| `make route-markers` | the router's markers by rule, region and cell |
+| `make views` | GDS, netlist, SPEF per corner, integration SDC per mode, abstract LEF and Liberty per mode and corner in `build/vdu/views/` (`check-views` compares them with the database and flat timing) |
 | `make picture` | layout picture of a stage's database (`PICTURE=groute`, `PICTURE=final`) |
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
 inputs changed. `THREADS` (default 8) is the thread count of every stage; the
-router is fixed at 8 threads so that a rerun gives the same wires.
+router is fixed at 12 threads so that a rerun gives the same wires.
 `DROUTE_END_ITER` (default 64) is the router's last pass, counted from 0, and
 `FINAL_FROM=route` builds the final database without the ECO stage.
 `SIGNOFF_JOBS` (default 8) is the core count of the sign-off run.
