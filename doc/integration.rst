@@ -2,19 +2,156 @@
 .. integration.rst  Notes for core integration
 .. ==========================================================================
 
-==================================
+===================================
 VDU vector decode unit: integration
-==================================
+===================================
 
 1 Block
 =======
 
-The VDU is one hard block per core, eight on the chip. It has one clock,
-``clk``, and one synchronous reset, ``rst_n``, both entering at the north
-edge. It has no asynchronous input and no clock domain crossing. The port
-list, protocols and timing budgets are given in the interface specification.
+The VDU is one hard block per core, eight on the chip. The die is 141.210 um
+wide and 196.020 um tall. It has one clock, ``clk``, and one synchronous
+reset, ``rst_n``, both entering at the north edge. It has no asynchronous input
+and no clock domain crossing. The port list, protocols and timing budgets are
+given in the interface specification. Signals use M1 to M7, and M8 and M9 carry
+only the block's power mesh.
 
-2 Rules for the neighbours
+2 Pin order
+===========
+
+Every signal pin is placed from the committed table ``flow/pin_order.txt``,
+which the pin stage reads and checks. The pins of one edge sit at a fixed
+pitch in the order listed, centred on the middle of the edge (x = 70.605 um on
+the north and south edges, y = 98.010 um on the west and east edges). West and
+east run from north to south, north and south from west to east, and a bus is
+placed in the order of its range. Each pin is a stub 24 nm wide and 84 nm deep
+on its layer, on a routing track. Positions below are pin centres in die
+coordinates (um).
+
+The west edge holds the dispatch link and the CSR read-back at a pitch of
+0.288 um.
+
+.. table:: West edge
+
+   =====  ================  =====  =======  =======
+   order  ports             layer  first y  last y
+   =====  ================  =====  =======  =======
+   1      disp_rs2[0:63]    M4     151.020  132.876
+   2      disp_rs1[0:63]    M4     132.588  114.444
+   3      disp_insn[0:31]   M4     114.156  105.228
+   4      disp_tag[0:7]     M4     104.940  102.924
+   5      disp_config[0]    M4     102.636  102.636
+   6      disp_valid[0]     M4     102.348  102.348
+   7      disp_ready        M4     102.060  102.060
+   8      csr_valid         M4     101.772  101.772
+   9      csr_tag[0:7]      M4     101.484  99.468
+   10     csr_vl[0:8]       M4     99.180   96.876
+   11     csr_vtype[0:8]    M4     96.588   94.284
+   12     csr_drained       M4     93.996   93.996
+   13     disp_valid[1]     M4     93.708   93.708
+   14     disp_config[1]    M4     93.420   93.420
+   15     disp_tag[8:15]    M4     93.132   91.116
+   16     disp_insn[32:63]  M4     90.828   81.900
+   17     disp_rs1[64:127]  M4     81.612   63.468
+   18     disp_rs2[64:127]  M4     63.180   45.036
+   =====  ================  =====  =======  =======
+
+The north edge holds the reorder buffer's flush and retire ports with the
+clock and reset at a pitch of 0.960 um.
+
+.. table:: North edge
+
+   =====  ===================  =====  =======  ======
+   order  ports                layer  first x  last x
+   =====  ===================  =====  =======  ======
+   1      rob_flush_valid      M5     61.500   61.500
+   2      rob_flush_tag[0:7]   M5     62.460   69.180
+   3      rst_n                M5     70.140   70.140
+   4      clk                  M5     71.100   71.100
+   5      rob_retire_valid     M5     72.060   72.060
+   6      rob_retire_tag[0:7]  M5     73.020   79.740
+   =====  ===================  =====  =======  ======
+
+The east edge holds the four micro-op lanes, the credit return and the lane
+sequencer's configuration read at a pitch of 0.192 um.
+
+.. table:: East edge
+
+   =====  ====================  =====  =======  =======
+   order  ports                 layer  first y  last y
+   =====  ====================  =====  =======  =======
+   1      uop_valid[0]          M4     151.212  151.212
+   2      uop_data[0:127]       M4     151.020  126.636
+   3      uop_valid[1]          M4     126.444  126.444
+   4      uop_data[128:255]     M4     126.252  101.868
+   5      uop_flush             M4     101.676  101.676
+   6      uop_flush_tag[0:7]    M4     101.484  100.140
+   7      uop_reset             M4     99.948   99.948
+   8      uop_credit[0:2]       M4     99.756   99.372
+   9      seq_req_valid         M4     99.180   99.180
+   10     seq_req_version[0:4]  M4     98.988   98.220
+   11     seq_rsp_valid         M4     98.028   98.028
+   12     seq_rsp_pending       M4     97.836   97.836
+   13     seq_rsp_vtype[0:8]    M4     97.644   96.108
+   14     seq_rsp_vl[0:8]       M4     95.916   94.380
+   15     uop_valid[2]          M4     94.188   94.188
+   16     uop_data[256:383]     M4     93.996   69.612
+   17     uop_valid[3]          M4     69.420   69.420
+   18     uop_data[384:511]     M4     69.228   44.844
+   =====  ====================  =====  =======  =======
+
+The south edge holds the load-store unit's ports and the scan ports at a pitch
+of 0.336 um.
+
+.. table:: South edge
+
+   =====  ====================  =====  =======  ======
+   order  ports                 layer  first x  last x
+   =====  ====================  =====  =======  ======
+   1      scan_in[0:15]         M5     56.844   61.884
+   2      scan_en               M5     62.220   62.220
+   3      lsu_req_valid         M5     62.556   62.556
+   4      lsu_req_version[0:4]  M5     62.892   64.236
+   5      lsu_rsp_valid         M5     64.572   64.572
+   6      lsu_rsp_pending       M5     64.908   64.908
+   7      lsu_rsp_vtype[0:8]    M5     65.244   67.932
+   8      lsu_rsp_vl[0:8]       M5     68.268   70.956
+   9      lsu_vl_valid          M5     71.292   71.292
+   10     lsu_vl_version[0:4]   M5     71.628   72.972
+   11     lsu_vl_tag[0:7]       M5     73.308   75.660
+   12     lsu_vl_value[0:8]     M5     75.996   78.684
+   13     lsu_reset             M5     79.020   79.020
+   14     scan_out[0:15]        M5     79.356   84.396
+   =====  ====================  =====  =======  ======
+
+3 Port budgets
+==============
+
+Every budget is measured from the mean clock arrival at the block's registers
+(section 5). The block was closed with the drivers and loads below, and every
+port is registered inside the block with no logic between the port and its
+register.
+
+.. table:: Port budgets
+
+   =====  =============================  ==========  ================  ==================  =========
+   edge   ports                          direction   budget            driver at the port  load (fF)
+   =====  =============================  ==========  ================  ==================  =========
+   west   ``disp_*`` inputs              in          500 ps            BUFx4_ASAP7_75t_L
+   west   ``disp_ready``, ``csr_*``      out         500 ps                                5
+   north  ``rob_*``, ``rst_n``           in          625 ps            BUFx4_ASAP7_75t_L
+   east   ``uop_credit``, ``seq_req_*``  in          560 ps            BUFx4_ASAP7_75t_L
+   east   other ``uop_*``, ``seq_*``     out         560 ps                                5
+   south  ``lsu_*`` inputs               in          625 ps            BUFx4_ASAP7_75t_L
+   south  ``lsu_*`` outputs              out         625 ps                                10
+   south  ``scan_*``                     in and out  5 ns, shift only  BUFx4_ASAP7_75t_L   10
+   =====  =============================  ==========  ================  ==================  =========
+
+An input budget is the latest arrival that the neighbour may present after
+the clock edge, and an output budget the time that the neighbour needs before
+the next edge. Hold is met for an input held 0 ps after the edge.
+
+4 Rules for the neighbours
 ==========================
 
 The block relies on the following behaviour of the units around it. Each rule
@@ -42,11 +179,186 @@ neighbours keep to it.
                           repeats a read that returns pending
    =====================  ==============================================================
 
-3 Physical views
-================
+5 Clocking and scan
+===================
 
-The outline, pin sides and keep-out are given in the specification's floorplan
-section. The pin order along each edge is still the placer's, within the
-stretch of edge that the specification gives, and is not yet written as a
-fixed order. The abstract view, timing model, GDS and the per-bank table of
-routed read-path slack come with the routed database, which is not built yet.
+``clk`` enters at the north edge at x = 71.100 um on M5. The tree is built
+inside the block from BUFx12 and BUFx8 cells, and the port budgets of section
+3 count from the mean clock arrival at the block's registers, so the core
+balances its own registers to that mean. The insertion delay from the
+``clk`` pin to the registers' mean and the spread of the port registers
+around it are given below for the signed-off database.
+
+.. table:: Clock arrival at the registers (run 11, clock tree stage, placement parasitics)
+
+   ======  ==================  ======================  ======================
+   corner  registers' mean     port registers          port registers off
+           from ``clk`` (ps)   (min to max, ps)        the mean, worst (ps)
+   ======  ==================  ======================  ======================
+   SS      376.1               353.3 to 391.4          22.8 (east edge)
+   FF      222.1               205.5 to 230.7          16.6 (east edge)
+   ======  ==================  ======================  ======================
+
+These figures come from the clock tree stage of run 11, whose route has not
+been signed off. Sign-off requires every port register to lie within 62.5 ps
+of the mean at SS (run 09, routed: 25.6 ps).
+
+In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
+clock gate then passes the clock and both enables of every macro are held
+low. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south
+edge, with 567 flip-flops on chains 0, 4, 8 and 12 and 568 on the others
+(9,084 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
+shifted in L cycles earlier, inverted when L is odd. The scan ports have a
+budget of 5 ns in shift and are held by case analysis in ``func``.
+
+6 Power
+=======
+
+The block has one supply pair, VDD and VSS, at 0.63 V at SS. M8 carries 2 um
+straps at a 6.0 um pitch for each pair and M9 2 um straps at 6.25 um, which
+the abstract view gives as pins. The chip's bumps feed M9 on a 50 um pitch for
+each rail, with 16 um pads, at the positions below (die coordinates).
+
+.. table:: Bump map assumed by the drop analysis
+
+   ====  ==========================  ==========================
+   rail  x (um)                      y (um)
+   ====  ==========================  ==========================
+   VDD   9.625, 59.625, 109.625      23, 73, 123, 173
+   VSS   31.5, 81.5, 131.5           23, 73, 123, 173
+   ====  ==========================  ==========================
+
+The block's own worst drop was computed on run 09's routed database with this
+grid and bump map (a copy with the grid rebuilt, not a full run): 8.6 mV
+(1.37%) on VDD and 8.3 mV (1.32%) on VSS at SS, against the limit of 18.9 mV
+(3%) per rail. The levels share that limit, so the chip's own grid and
+package may add up to 10.3 mV on VDD and 10.6 mV on VSS at these bumps. The
+analysis gives the macros 111.2 mW of the block's 132 mW, because sign-off
+adds the clock-pin energy of the macros' Liberty to the specification's
+estimates of 1.2 and 0.6 mW a macro.
+
+7 Monitor keep-out
+==================
+
+The chip's voltage-droop and process monitor sits in a 12 x 12 um square whose
+lower-left corner is at (77.666, 88.209) um, 55% of the die width and 45% of
+its height. The block has a placement blockage and routing blockages on M1 to
+M5 over it, so no cell and no M1 to M5 shape of any net, power included, lies
+in it. M6 and M7 wires and the M8 and M9 mesh pass over it. The abstract view
+leaves the square open on M1 to M5, so that the core's monitor and its wiring
+can be placed there, and ``check_abstract.tcl`` and ``check_floorplan.tcl``
+check both.
+
+8 Reset
+=======
+
+``rst_n`` is synchronous and registered once at the north edge. The port
+registers are reset by that register, one cycle ahead of the units behind
+them. The table gives what each neighbour sees from a reset of the block
+alone.
+
+.. table:: Ports during and after a reset of the block
+
+   =======================  ======================================================================
+   port                     during reset and after ``rst_n`` rises
+   =======================  ======================================================================
+   ``disp_ready``           low from the first cycle in which the input stage is in reset; rises
+                            only after version 0 is written into every history copy
+   ``uop_reset``,           high in the cycle in which ``disp_ready`` falls, until the block is
+   ``lsu_reset``            ready again
+   ``uop_valid``            low; micro-ops already sent are dropped by the lane sequencer without
+                            credit while ``uop_reset`` is high
+   ``uop_credit``,          ignored while the indication is high and for two cycles after it
+   ``seq_req_valid``,       falls; the credit counter restarts at 48 and pending reads get no
+   ``lsu_req_valid``,       response
+   ``lsu_vl_valid``
+   ``csr_valid``            low; reports of instructions lost with the reset are not sent
+   =======================  ======================================================================
+
+A transfer accepted before ``disp_ready`` falls is lost with the reset, and the
+scalar core treats the reset as a flush of it.
+
+9 Views
+=======
+
+``make views`` builds the hand-off views from the final database into
+``build/vdu/views/``. They are listed below.
+
+.. table:: Hand-off views
+
+   ==========================  ==============================================================
+   file                        content
+   ==========================  ==============================================================
+   ``vdu.gds``                 layout; the SRAM macros are empty boxes, as the kit ships no
+                               GDS for them
+   ``vdu.v``                   netlist without taps and fillers
+   ``vdu_SS.spef``,            parasitics, extracted as sign-off extracts them (one rule set,
+   ``vdu_FF.spef``             so the two files are equal)
+   ``vdu_func.sdc``,           the block's clock, port budgets and mode, without
+   ``vdu_shift.sdc``           ``set_driving_cell``; input slews of 15 ps on data and 60 ps on
+                               ``clk``
+   ``vdu.lef``                 outline, signal pins on their layers in the pin order,
+                               obstructions on M1 to M7 except the keep-out on M1 to M5, the
+                               M8 and M9 straps as VDD and VSS pins
+   ``vdu_MODE_CORNER.lib``     timing model for ``func`` and ``shift`` at SS and FF, each
+                               written in a session of its own
+   ==========================  ==============================================================
+
+The timing models carry the block's own 5% OCV, because OpenROAD's model
+writer drops the derates and every arc is taken from the block's flat timing
+with derates. The SS model gives the late clock-to-output, for setup at the
+core, and the FF model the early one, for hold. The core must time the model
+with a propagated clock, since with an ideal clock OpenSTA takes the model's
+clock-tree arcs as latency. ``check_timing_model.tcl`` compares every port
+group of each model with flat timing of the routed block within 2 ps, and
+``check_abstract.tcl`` compares the abstract with the database and the pin
+order table.
+
+10 Per-bank read-path slack
+===========================
+
+The table gives, for each queue bank, the worst slack of its read address,
+read enable and read data paths, setup at SS and hold at FF, with the bank's
+distance from the mean of the 512 ``uop_data`` output registers. It comes
+from ``bank_slack.tcl`` on run 09's final database with the sign-off SPEFs,
+which had one router pass only; the signed-off database will replace it.
+
+.. table:: Read-path slack by bank (ps, run 09)
+
+   ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
+   bank  distance (um)  address setup   address hold   enable setup   enable hold    data setup   data hold    farthest
+   ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
+   0     190.0          771.7           30.7           501.2          110.4          806.4        150.6
+   1     163.1          835.0           34.2           496.1          108.8          851.0        137.0
+   2     104.7          905.5           19.3           583.4          68.9           857.4        135.9
+   3     77.9           873.1           19.0           551.9          70.9           861.6        136.3
+   4     209.0          784.9           35.6           543.3          89.1           839.6        142.8        yes
+   5     182.1          805.3           28.9           592.9          63.1           816.0        160.6
+   6     123.7          864.3           34.5           654.5          37.9           855.1        130.7
+   7     96.8           865.0           27.7           637.6          44.0           865.7        134.8
+   ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
+
+11 Known limits
+===============
+
+The block is not signed off. Every open item is a row of ``signoff/pending``,
+with its figure and cause, and is listed below with what it means for
+integration.
+
+.. table:: Open items
+
+   ===============================  ==================================================  ==============================================
+   item                             figure and cause                                    meaning for integration
+   ===============================  ==================================================  ==============================================
+   routing, LVS and DRC             run 09 was routed with one router pass: 17,953      the GDS of run 09 is not manufacturable; no
+                                    markers, 1,843 shorts, 1,025 LVS shorts and 213     GDS is handed over until a full route is
+                                    DRC markers                                         signed off
+   slack                            run 09 without the ECO stage: setup -6.0 ps at SS,  the timing model of run 09 carries these
+                                    hold -3.2 ps at FF on six scan-chain steps          paths; the ECO stage closes them on run 09's
+                                                                                        route (+8.3 ps and +1.7 ps)
+   IR drop                          run 09's grid: VDD 10.8%, VSS 28.9%                 the new grid gives 1.37% and 1.32% on run 09's
+                                                                                        routing; the block's share of the drop limit
+                                                                                        is given in section 6
+   keep-out                         run 09's final database has 21 signal wire shapes   the core must not place its monitor against
+                                    of two nets on M4 and M5 in the keep-out            run 09's database
+   ===============================  ==================================================  ==============================================

@@ -24,54 +24,54 @@ below by edge. Slot ``k`` of a two-slot bus occupies bits ``[W*k +: W]``.
 
 .. table:: Port list
 
-   ===================  =====  =====  =========================================  ======
-   port                 dir    width  function                                   budget
-   ===================  =====  =====  =========================================  ======
-   ``clk``              in     1      core clock, 1.25 ns                        
-   ``rst_n``            in     1      synchronous reset, active low              625 ps
-   ``disp_valid``       in     2      slot holds an instruction or packet        500 ps
-   ``disp_config``      in     2      slot holds a configuration packet          500 ps
-   ``disp_insn``        in     64     32-bit encoding per slot                   500 ps
-   ``disp_rs1``         in     128    first scalar operand per slot              500 ps
-   ``disp_rs2``         in     128    second scalar operand per slot             500 ps
-   ``disp_tag``         in     16     8-bit ROB tag per slot                     500 ps
-   ``disp_ready``       out    1      both slots are accepted in this cycle      500 ps
-   ``csr_valid``        out    1      one configuration report                   500 ps
-   ``csr_tag``          out    8      ROB tag of the vset or ff load             500 ps
-   ``csr_vl``           out    9      vl of the new configuration                500 ps
-   ``csr_vtype``        out    9      vtype of the new configuration             500 ps
-   ``csr_drained``      out    1      drain complete, one-cycle pulse            500 ps
-   ``rob_flush_valid``  in     1      flush                                      625 ps
-   ``rob_flush_tag``    in     8      youngest surviving instruction             625 ps
-   ``rob_retire_valid`` in     1      retire                                     625 ps
-   ``rob_retire_tag``   in     8      youngest retired instruction               625 ps
-   ``uop_valid``        out    4      micro-op slot valid                        560 ps
-   ``uop_data``         out    512    128-bit micro-op per slot                  560 ps
-   ``uop_flush``        out    1      flush marker                               560 ps
-   ``uop_flush_tag``    out    8      tag of the flush marker                    560 ps
-   ``uop_credit``       in     3      credits returned, 0 to 4                   560 ps
-   ``uop_reset``        out    1      reset indication, east                     560 ps
-   ``seq_req_valid``    in     1      configuration read request                 560 ps
-   ``seq_req_version``  in     5      version to read                            560 ps
-   ``seq_rsp_valid``    out    1      read response                              560 ps
-   ``seq_rsp_pending``  out    1      version waits for its final vl             560 ps
-   ``seq_rsp_vtype``    out    9      vtype of the version                       560 ps
-   ``seq_rsp_vl``       out    9      vl of the version                          560 ps
-   ``lsu_req_valid``    in     1      configuration read request                 625 ps
-   ``lsu_req_version``  in     5      version to read                            625 ps
-   ``lsu_rsp_valid``    out    1      read response                              625 ps
-   ``lsu_rsp_pending``  out    1      version waits for its final vl             625 ps
-   ``lsu_rsp_vtype``    out    9      vtype of the version                       625 ps
-   ``lsu_rsp_vl``       out    9      vl of the version                          625 ps
-   ``lsu_vl_valid``     in     1      final vl of a fault-only-first load        625 ps
-   ``lsu_vl_version``   in     5      version that the load carries              625 ps
-   ``lsu_vl_tag``       in     8      ROB tag of the load                        625 ps
-   ``lsu_vl_value``     in     9      final vl                                   625 ps
-   ``lsu_reset``        out    1      reset indication, south                    625 ps
-   ``scan_en``          in     1      scan shift enable                          shift
-   ``scan_in``          in     16     scan chain inputs                          shift
-   ``scan_out``         out    16     scan chain outputs                         shift
-   ===================  =====  =====  =========================================  ======
+   =======================  =====  ======  =========================================  ======
+   port                     dir    width   function                                   budget
+   =======================  =====  ======  =========================================  ======
+   ``clk``                  in     1       core clock, 1.25 ns
+   ``rst_n``                in     1       synchronous reset, active low              625 ps
+   ``disp_valid``           in     2       slot holds an instruction or packet        500 ps
+   ``disp_config``          in     2       slot holds a configuration packet          500 ps
+   ``disp_insn``            in     64      32-bit encoding per slot                   500 ps
+   ``disp_rs1``             in     128     first scalar operand per slot              500 ps
+   ``disp_rs2``             in     128     second scalar operand per slot             500 ps
+   ``disp_tag``             in     16      8-bit ROB tag per slot                     500 ps
+   ``disp_ready``           out    1       both slots are accepted in this cycle      500 ps
+   ``csr_valid``            out    1       one configuration report                   500 ps
+   ``csr_tag``              out    8       ROB tag of the vset or ff load             500 ps
+   ``csr_vl``               out    9       vl of the new configuration                500 ps
+   ``csr_vtype``            out    9       vtype of the new configuration             500 ps
+   ``csr_drained``          out    1       drain complete, one-cycle pulse            500 ps
+   ``rob_flush_valid``      in     1       flush                                      625 ps
+   ``rob_flush_tag``        in     8       youngest surviving instruction             625 ps
+   ``rob_retire_valid`` in  1      retire  625 ps
+   ``rob_retire_tag``       in     8       youngest retired instruction               625 ps
+   ``uop_valid``            out    4       micro-op slot valid                        560 ps
+   ``uop_data``             out    512     128-bit micro-op per slot                  560 ps
+   ``uop_flush``            out    1       flush marker                               560 ps
+   ``uop_flush_tag``        out    8       tag of the flush marker                    560 ps
+   ``uop_credit``           in     3       credits returned, 0 to 4                   560 ps
+   ``uop_reset``            out    1       reset indication, east                     560 ps
+   ``seq_req_valid``        in     1       configuration read request                 560 ps
+   ``seq_req_version``      in     5       version to read                            560 ps
+   ``seq_rsp_valid``        out    1       read response                              560 ps
+   ``seq_rsp_pending``      out    1       version waits for its final vl             560 ps
+   ``seq_rsp_vtype``        out    9       vtype of the version                       560 ps
+   ``seq_rsp_vl``           out    9       vl of the version                          560 ps
+   ``lsu_req_valid``        in     1       configuration read request                 625 ps
+   ``lsu_req_version``      in     5       version to read                            625 ps
+   ``lsu_rsp_valid``        out    1       read response                              625 ps
+   ``lsu_rsp_pending``      out    1       version waits for its final vl             625 ps
+   ``lsu_rsp_vtype``        out    9       vtype of the version                       625 ps
+   ``lsu_rsp_vl``           out    9       vl of the version                          625 ps
+   ``lsu_vl_valid``         in     1       final vl of a fault-only-first load        625 ps
+   ``lsu_vl_version``       in     5       version that the load carries              625 ps
+   ``lsu_vl_tag``           in     8       ROB tag of the load                        625 ps
+   ``lsu_vl_value``         in     9       final vl                                   625 ps
+   ``lsu_reset``            out    1       reset indication, south                    625 ps
+   ``scan_en``              in     1       scan shift enable                          shift
+   ``scan_in``              in     16      scan chain inputs                          shift
+   ``scan_out``             out    16      scan chain outputs                         shift
+   =======================  =====  ======  =========================================  ======
 
 The edges are west (``disp_``, ``csr_``), north (``rob_``, ``clk``,
 ``rst_n``), east (``uop_``, ``seq_``) and south (``lsu_``, ``scan_``).
