@@ -29,7 +29,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
-        bank-slack-final ir-tiles ir-layers test-ir-tiles test-pin-order route-markers test-route-markers \
+        bank-slack-final ir-tiles ir-layers test-ir-tiles test-pin-order route-markers test-route-markers test-eco-wires \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -92,7 +92,7 @@ congestion: $(BUILD)/place.odb
 $(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,groute,cts,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,route,groute,flow/corners.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,eco,route,flow/corners.tcl constraints/vdu_func.sdc))
+$(eval $(call stage,eco,route,flow/corners.tcl flow/wires.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,final,$(FINAL_FROM)))
 
 cts: $(BUILD)/cts.odb
@@ -228,7 +228,7 @@ signoff: $(BUILD)/final.odb
 # Every own check on the final database and netlist, and on the sign-off
 # run's SPEF and IR files
 checks-final: $(BUILD)/final.odb
-	$(MAKE) -k check-final fourstate scan-shift dequeue-final bank-slack-final ir-tiles ir-layers
+	$(MAKE) -k check-final fourstate scan-shift dequeue-final bank-slack-final ir-tiles ir-layers test-eco-wires
 
 bank-slack-final: $(BUILD)/final.odb
 	$(MAKE) bank-slack BANK_SLACK_DB=$(BUILD)/final.odb BANK_SLACK_OUT=build/bank_slack_final \
@@ -267,6 +267,11 @@ test-route-markers: $(BUILD)/place.odb
 # listed twice or unknown, rows out of order and pins that land out of order.
 test-pin-order: $(BUILD)/macros.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) tests/cases/pin_order_faults.sh $(BUILD)/macros.odb
+
+# The ECO stage's wire comparison: a flavour swap leaves every wire, a
+# destroyed wire is named
+test-eco-wires: $(BUILD)/route.odb
+	ECO_WIRES_DB=$(BUILD)/route.odb $(OPENROAD) -no_init -no_splash -exit tests/cases/eco_wires_faults.tcl
 
 check-final: $(BUILD)/final.odb
 	CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb CHECK_PLACED_DB=$(BUILD)/final.odb \

@@ -32,9 +32,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
 }
 
-# A swap marks the cell's nets dirty in the global router, which must be
-# open for that.
-global_route -start_incremental
+# Every signal net's wire, to be compared after the swaps. The global
+# router is left closed: opened incrementally, it takes a swapped cell's
+# nets as changed and, on closing, destroys their detailed wires (run 11's
+# first ECO left 25 nets open so).
+source [file dirname [info script]]/wires.tcl
+set wires_before [wire_signature $block]
 
 # --------------------------------------------------------------------------
 # Flavour swaps
@@ -63,12 +66,22 @@ proc worst {check} {
 # register that can step. A swap that takes the other check below its
 # margin, or below the slack that it had before the round, is taken back.
 # Returns the number of swaps.
-proc swap_round {check margin other_margin} {
-  # A swap makes the timer estimate the cell's nets again, so every round
-  # starts from the extraction.
+# The cell is swapped in the database, which keeps its wires; the timer
+# follows the database.
+proc swap_cell {inst master} {
+  [sta::sta_to_db_inst $inst] swapMaster [$::db findMaster $master]
+}
+
+# A swap can drop the parasitics of the cell's nets in the timer, so the
+# extraction is read again before every judgement.
+proc read_extraction {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::build/eco.spef
   }
+}
+
+proc swap_round {check margin other_margin} {
+  read_extraction
   set other [expr {$check eq "setup" ? "hold" : "setup"}]
   set floor [expr {min([worst $other], $other_margin)}]
 
@@ -105,9 +118,11 @@ proc swap_round {check margin other_margin} {
       set original [get_property $inst ref_name]
       set next [swap_master $original $direction]
       if {$next eq ""} continue
-      replace_cell $inst $next
+      swap_cell $inst $next
+      read_extraction
       if {[worst $other] < $floor} {
-        replace_cell $inst $original
+        swap_cell $inst $original
+        read_extraction
         continue
       }
       incr swaps
@@ -127,11 +142,14 @@ foreach {check margin other_margin} [list hold $hold_margin $setup_margin setup 
   }
 }
 
-# The extraction is read again for the reports. The wires have not changed.
-global_route -end_incremental
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+# The extraction is read again for the reports, and the stage stops if any
+# wire differs from the routed one.
+read_extraction
+set changed [compare_wires $wires_before [wire_signature $block]]
+if {[llength $changed]} {
+  error "eco: [llength $changed] nets' wires changed, such as [lrange $changed 0 4]"
 }
+puts "eco: [dict size $wires_before] routed nets, wires unchanged"
 
 # --------------------------------------------------------------------------
 # Check and write
