@@ -93,7 +93,7 @@ $(eval $(call stage,cts,place,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,groute,cts,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,route,groute,flow/corners.tcl constraints/vdu_func.sdc))
 $(eval $(call stage,eco,route,flow/corners.tcl flow/wires.tcl constraints/vdu_func.sdc))
-$(eval $(call stage,final,$(FINAL_FROM)))
+$(eval $(call stage,final,$(FINAL_FROM),flow/def_paths.py))
 
 cts: $(BUILD)/cts.odb
 

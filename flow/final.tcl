@@ -64,10 +64,15 @@ exec python3 $utilities/generate_klayout_tech.py \
   --lef-files {*}$lefs \
   --reference-dir [file normalize $build]
 
+# KLayout streams a routed chain as one path with one end extension, so a
+# chain that ends in a short segment with its own extension is split first
+# (def_paths.py); the GDS then holds every wire as the database does.
+exec python3 [file dirname [info script]]/def_paths.py $output.def $output.stream.def >@ stdout
+
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
   -rd design_name=[$block getName] \
-  -rd in_def=[file normalize $output.def] \
+  -rd in_def=[file normalize $output.stream.def] \
   -rd in_files=[join $gds_files] \
   -rd seal_file= \
   -rd out_file=[file normalize $output.gds] \
