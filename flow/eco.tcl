@@ -133,6 +133,51 @@ proc swap_round {check margin other_margin} {
   return $swaps
 }
 
+# Clock slew. Sign-off limits the slew at the registers' clock pins to 60 ps
+# at TT, and the stage times SS and FF only. A clock pin's slew at TT lies
+# below its slew at SS, so every net with a register clock pin over the
+# limit at SS gets its driver one flavour faster, up to SLVT. Run 11's one
+# such net, a long leaf of a tracker version's gated clock, read 66.3 ps at
+# SS and 61.1 ps at TT at three flops, and 59.5 ps at TT with an SLVT driver.
+# The hold and setup rounds below then repair what the earlier clock moved.
+proc clock_slew_round {limit} {
+  read_extraction
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    if {$inst ni $drivers} { lappend drivers $inst }
+  }
+  set swaps 0
+  foreach inst $drivers {
+    set next [swap_master [get_property $inst ref_name] fast]
+    if {$next eq ""} continue
+    swap_cell $inst $next
+    incr swaps
+  }
+  puts "eco: clock slew round, [llength $drivers] clock nets over $limit ps at SS, $swaps swaps"
+  return $swaps
+}
+
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+set clock_slew_limit 60.0
+for {set round 1} {$round <= 2} {incr round} {
+  if {![clock_slew_round $clock_slew_limit]} break
+}
+read_extraction
+puts "eco: worst register clock slew at SS [format %.1f [worst_clock_slew]] ps"
+
 # Hold at FF first, then setup at SS, each for up to eight rounds
 set setup_margin 5.0
 set hold_margin  3.0
