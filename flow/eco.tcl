@@ -19,11 +19,15 @@ file mkdir $reports
 # Extracted slack
 # --------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
+# The route stage's extraction of the same wires. Extraction here would
+# reorder the wires in the database that this stage writes, which drops the
+# router's patches and gives short end segments the full end extension: run
+# 11's first ECO database so broke corner and end-of-line spacing in 5,500
+# places that the router had left clean. A flavour swap keeps every pin's
+# shape, so the parasitics hold after it.
+set spef $build/route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $spef
 }
 report_corners eco_before $reports
 
@@ -76,7 +80,7 @@ proc swap_cell {inst master} {
 # extraction is read again before every judgement.
 proc read_extraction {} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build/eco.spef
+    read_spef -corner $corner $::spef
   }
 }
 
