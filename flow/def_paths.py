@@ -66,7 +66,13 @@ def split_chains(tokens):
             if tokens[at] == "(":
                 values, at = read_point(tokens, at)
                 items.append(("point", values))
-            elif tokens[at] in {"MASK", "RECT", "VIRTUAL"}:
+            elif tokens[at] == "RECT":
+                # A patch relative to the current point, which stays
+                if tokens[at + 1] != "(" or tokens[at + 6] != ")":
+                    fail(f"a RECT without four values: {' '.join(tokens[at:at + 7])}")
+                items.append(("rect", tokens[at + 2:at + 6]))
+                at += 7
+            elif tokens[at] in {"MASK", "VIRTUAL"}:
                 fail(f"{tokens[at]} in a routed chain is not handled")
             else:
                 items.append(("via", tokens[at]))
@@ -82,6 +88,8 @@ def split_chains(tokens):
                 if px is None or py is None:
                     fail(f"a '*' with no point before it on {layer}")
                 x, y = px, py
+                resolved.append((kind, value, (x, y), current))
+            elif kind == "rect":
                 resolved.append((kind, value, (x, y), current))
             else:
                 match = VIA.match(value)
@@ -108,6 +116,8 @@ def split_chains(tokens):
                 splits += 1
             if kind == "point":
                 out.extend(["(", *value, ")"])
+            elif kind == "rect":
+                out.extend(["RECT", "(", *value, ")"])
             else:
                 out.append(value)
     return out, splits
