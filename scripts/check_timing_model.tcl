@@ -10,11 +10,12 @@
 # a negated hold constraint or the early clock-to-output.
 #
 # An arc may differ from the flat figure by at most 2 ps. That is a quarter
-# of the 8 ps hold uncertainty. It is above the error of the model's load
-# tables, which are set at 5 fF and leave out the output wire's resistance
-# (1.5 ps at the 10 fF of the south and shift outputs), and well below the
-# 15 to 20 ps by which the block's OCV moves an arc or the 25 ps of a
-# driving cell on clk, the faults that the view flow has to keep out.
+# of the 8 ps hold uncertainty, and well below the 15 to 20 ps by which the
+# block's OCV moves an arc or the 25 ps of a driving cell on clk, the faults
+# that the view flow has to keep out. The model's output tables are set at
+# each port's load in the mode's SDC; away from that load they leave out the
+# output wire's resistance, which put uop_valid[0] 3.2 ps off at 10 fF in
+# run 11 when the tables were set at 5 fF.
 set tolerance 2.0
 
 set part     $::env(TIMING_MODEL_PART)

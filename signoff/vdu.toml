@@ -230,3 +230,15 @@ sources.VSS = [
   ["M9", 137.750, 166.00], ["M9", 137.750, 168.00], ["M9", 137.750, 170.00], ["M9", 137.750, 172.00],
   ["M9", 137.750, 174.00], ["M9", 137.750, 176.00], ["M9", 137.750, 178.00], ["M9", 137.750, 180.00],
 ]
+
+# Hand-off views: make views writes them into build/vdu/views/, and the
+# abstract and the timing models are committed in views/. The integration
+# SDCs are committed sources (constraints/vdu_*_integration.sdc) and the pin
+# order is flow/pin_order.txt, so neither is listed here.
+[[rebuilt]]
+committed = "views/vdu.lef"
+built     = "build/vdu/views/vdu.lef"
+
+[[rebuilt]]
+committed = "views/vdu_*.lib"
+built     = "build/vdu/views/vdu_*.lib"

@@ -35,10 +35,26 @@ set dbu   [$block getDbUnitsPerMicron]
 # the port delays and the uncertainty at zero: a setup constraint is then
 # the period less the setup slack, a hold constraint the negated hold slack,
 # and a clock-to-output the period less the setup slack (late) or the hold
-# slack (early). Outputs are timed at one load, and each table of the model
-# is then moved onto the flat figure there.
-set output_load 5.0
-set_load $output_load [all_outputs]
+# slack (early). Each output is timed at the load that the mode's SDC gives
+# it, and each of its tables is then moved onto the flat figure at that
+# load, so that the model leaves out no part of the output wire there. (At
+# one load of 5 fF for all outputs, the 10 fF of the shift mode put
+# uop_valid[0]'s clock-to-output 2.5 ps off at SS and 3.2 ps at FF in run
+# 11.) The loads are read from the SDC's set_load lines, the last one for a
+# port counting.
+set output_loads {}
+set channel [open $::env(VIEW_SDC)]
+foreach line [split [read $channel] \n] {
+  if {![regexp {^\s*set_load\s+(\S+)\s+\[(.*)\]\s*$} $line -> value query]} continue
+  foreach port [eval $query] {
+    dict set output_loads [get_full_name $port] $value
+  }
+}
+close $channel
+if {![dict size $output_loads]} { error "no set_load in $::env(VIEW_SDC)" }
+foreach port [all_outputs] {
+  if {![dict exists $output_loads [get_full_name $port]]} { error "[get_full_name $port] has no load in the SDC" }
+}
 set_input_delay  0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 set_clock_uncertainty 0 [get_clocks clk]
@@ -176,7 +192,7 @@ foreach line $raw_lines {
         }
         rising_edge {
           if {![dict exists $flat $pin $arc $edge]} { error "$pin has a $arc arc and no flat $edge figure" }
-          set shift [expr {[dict get $flat $pin $arc $edge] - [at_load $index $values $output_load]}]
+          set shift [expr {[dict get $flat $pin $arc $edge] - [at_load $index $values [dict get $output_loads $pin]]}]
           set values [lmap value $values { expr {$value + $shift} }]
         }
         min_clock_tree_path - max_clock_tree_path {

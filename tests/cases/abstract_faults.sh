@@ -87,7 +87,7 @@ for fault in "keepout:M3 is obstructed inside the keep-out" \
              "position:pin disp_valid\[0\] is M4" \
              "layer:pin csr_valid is M5" \
              "edge:pin uop_valid\[0\] lies on west, the specification puts it east" \
-             "supply:supply pin VDD holds 6 shapes" \
+             "supply:supply pin VDD holds [0-9]* shapes, the database [0-9]* M8 and M9 straps" \
              "header:does not begin with a comment naming its generator" \
              "order:west edge departs from the table at position 0"; do
   name=${fault%%:*}
