@@ -25,23 +25,23 @@ vdu,bench_load_mask_uops_per_cycle,4
 vdu,bench_memchr_insn_per_cycle,1.776
 vdu,bench_memchr_uops_per_cycle,4
 vdu,bench_mode1_insn_per_cycle,1.45
-vdu,bench_mode1_uops_per_cycle,1.79
-vdu,bench_single_slot_insn_per_cycle,2
-vdu,bench_single_slot_uops_per_cycle,2.187
+vdu,bench_mode1_uops_per_cycle,1.81
+vdu,bench_single_slot_insn_per_cycle,1.987
+vdu,bench_single_slot_uops_per_cycle,2.133
 vdu,bench_uops_per_cycle,4
 vdu,bench_vset_pairs_insn_per_cycle,2
 vdu,bench_vset_pairs_uops_per_cycle,1
 vdu,bench_workload_end_ns,718.8
 vdu,bench_workload_start_ns,93.8
-vdu,cell_area_um2,8640.09
+vdu,cell_area_um2,8611.12
 vdu,core_area_um2,26241.8
 vdu,die_area_um2,27680
 vdu,excepted_endpoints,0
 vdu,exceptions,2
-vdu,hold_slack_ns,-0.003201
+vdu,hold_slack_ns,0.003516
 vdu,period_ns,1.25
-vdu,power_mw,132.287
-vdu,setup_slack_ns,-0.006045
+vdu,power_mw,132.222
+vdu,setup_slack_ns,0.007536
 vdu,synth_cells,55753
 vdu,timed_endpoints,40612
-vdu,wire_length_um,711961
+vdu,wire_length_um,699582
