@@ -189,19 +189,21 @@ balances its own registers to that mean. The insertion delay from the
 ``clk`` pin to the registers' mean and the spread of the port registers
 around it are given below for the signed-off database.
 
-.. table:: Clock arrival at the registers (run 11, clock tree stage, placement parasitics)
+.. table:: Clock arrival at the registers (run 11, final database, route stage's extraction)
 
    ======  ==================  ======================  ======================
    corner  registers' mean     port registers          port registers off
            from ``clk`` (ps)   (min to max, ps)        the mean, worst (ps)
    ======  ==================  ======================  ======================
-   SS      376.1               353.3 to 391.4          22.8 (east edge)
-   FF      222.1               205.5 to 230.7          16.6 (east edge)
+   SS      365.1               330.9 to 379.9          34.2 (east edge)
+   FF      216.9               194.0 to 226.4          22.9 (east edge)
    ======  ==================  ======================  ======================
 
-These figures come from the clock tree stage of run 11, whose route has not
-been signed off. Sign-off requires every port register to lie within 62.5 ps
-of the mean at SS (run 09, routed: 25.6 ps).
+These figures come from the ECO stage's report on run 11's final database,
+which sign-off signed off; sign-off's own port skew is 34.2 ps and its clock
+latency at SS 365.1 ps. Sign-off requires every port register to lie within
+62.5 ps of the mean at SS. The worst clock slew at a register is 59.5 ps at
+TT, against sign-off's limit of 60 ps.
 
 In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
 clock gate then passes the clock and both enables of every macro are held
@@ -228,10 +230,9 @@ each rail, with 16 um pads, at the positions below (die coordinates).
    VSS   31.5, 81.5, 131.5           23, 73, 123, 173
    ====  ==========================  ==========================
 
-The block's own worst drop was computed on run 09's routed database with this
-grid and bump map (a copy with the grid rebuilt, not a full run): 8.6 mV
-(1.37%) on VDD and 8.3 mV (1.32%) on VSS at SS, against the limit of 18.9 mV
-(3%) per rail. The levels share that limit, so the chip's own grid and
+The block's own worst drop, from sign-off's analysis of run 11's final
+database with this grid and bump map, is 8.6 mV (1.37%) on VDD and 8.3 mV
+(1.32%) on VSS at SS, against the limit of 18.9 mV (3%) per rail. The levels share that limit, so the chip's own grid and
 package may add up to 10.3 mV on VDD and 10.6 mV on VSS at these bumps. The
 analysis gives the macros 111.2 mW of the block's 132 mW, because sign-off
 adds the clock-pin energy of the macros' Liberty to the specification's
@@ -282,7 +283,11 @@ scalar core treats the reset as a flush of it.
 =======
 
 ``make views`` builds the hand-off views from the final database into
-``build/vdu/views/``. They are listed below.
+``build/vdu/views/``. They are listed below. The abstract and the four
+timing models are also committed in ``views/``, and sign-off's rebuilt
+check compares them with a fresh build; the GDS, netlist and SPEF are built
+only, because of their size. Their checksums for run 11 are in the release
+notes.
 
 .. table:: Hand-off views
 
@@ -320,45 +325,48 @@ order table.
 The table gives, for each queue bank, the worst slack of its read address,
 read enable and read data paths, setup at SS and hold at FF, with the bank's
 distance from the mean of the 512 ``uop_data`` output registers. It comes
-from ``bank_slack.tcl`` on run 09's final database with the sign-off SPEFs,
-which had one router pass only; the signed-off database will replace it.
+from ``bank_slack.tcl`` on run 11's final database with the sign-off SPEFs.
 
-.. table:: Read-path slack by bank (ps, run 09)
+.. table:: Read-path slack by bank (ps, run 11)
 
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
    bank  distance (um)  address setup   address hold   enable setup   enable hold    data setup   data hold    farthest
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
-   0     190.0          771.7           30.7           501.2          110.4          806.4        150.6
-   1     163.1          835.0           34.2           496.1          108.8          851.0        137.0
-   2     104.7          905.5           19.3           583.4          68.9           857.4        135.9
-   3     77.9           873.1           19.0           551.9          70.9           861.6        136.3
-   4     209.0          784.9           35.6           543.3          89.1           839.6        142.8        yes
-   5     182.1          805.3           28.9           592.9          63.1           816.0        160.6
-   6     123.7          864.3           34.5           654.5          37.9           855.1        130.7
-   7     96.8           865.0           27.7           637.6          44.0           865.7        134.8
+   0     191.7          787.8           27.0           506.7          80.2           846.2        130.0
+   1     164.8          852.2           29.4           537.0          66.9           849.5        117.0
+   2     106.4          783.4           28.4           603.5          35.7           889.4        109.6
+   3     79.6           795.7           30.4           527.5          70.1           888.6        108.8
+   4     213.5          828.3           22.5           487.9          85.2           779.2        150.5        yes
+   5     186.6          873.9           33.0           535.4          72.8           776.2        144.6
+   6     128.2          879.6           33.0           594.5          47.9           827.7        126.6
+   7     101.3          862.8           37.3           614.5          64.2           840.1        122.4
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
+
+Bank 4, the farthest, has the least address hold at FF (22.5 ps). The read
+paths start and end inside the block, so the core sees none of them.
 
 11 Known limits
 ===============
 
-The block is not signed off. Every open item is a row of ``signoff/pending``,
-with its figure and cause, and is listed below with what it means for
-integration.
+``signoff/pending`` is empty: run 11's whole sign-off run found nothing
+under any of its former rows. The points below are not misses, but they bound
+what the views and figures can be used for.
 
-.. table:: Open items
+.. table:: Limits for integration
 
    ===============================  ==================================================  ==============================================
    item                             figure and cause                                    meaning for integration
    ===============================  ==================================================  ==============================================
-   routing, LVS and DRC             run 09 was routed with one router pass: 17,953      the GDS of run 09 is not manufacturable; no
-                                    markers, 1,843 shorts, 1,025 LVS shorts and 213     GDS is handed over until a full route is
-                                    DRC markers                                         signed off
-   slack                            run 09 without the ECO stage: setup -6.0 ps at SS,  the timing model of run 09 carries these
-                                    hold -3.2 ps at FF on six scan-chain steps          paths; the ECO stage closes them on run 09's
-                                                                                        route (+8.3 ps and +1.7 ps)
-   IR drop                          run 09's grid: VDD 10.8%, VSS 28.9%                 the new grid gives 1.37% and 1.32% on run 09's
-                                                                                        routing; the block's share of the drop limit
-                                                                                        is given in section 6
-   keep-out                         run 09's final database has 21 signal wire shapes   the core must not place its monitor against
-                                    of two nets on M4 and M5 in the keep-out            run 09's database
+   SRAM macros                      the kit's fakeregfile macros have a typical view    paths through the macros are estimates with a
+                                    only, and no GDS                                    10% derate; the GDS holds them as empty boxes
+   IR drop                          the analysis gives the macros 111.2 mW, the         the block's 1.37% of drop rests on that power;
+                                    kit Liberty's clock-pin energy plus the             the chip level may add up to 10.3 mV on VDD
+                                    specification's estimates                           and 10.6 mV on VSS
+   clock slew                       59.5 ps at TT on three flops of one gated leaf,     a clock that reaches ``clk`` slower than the
+                                    against 60 ps                                       integration SDC's 60 ps may take these flops
+                                                                                        over the limit
+   DRC                              the deck ran on 60 of the die's 300 windows,        the other windows were not checked
+                                    sign-off's default draw
+   LVS                              the kit has no LVS deck: sign-off traces the        no device-level comparison was made
+                                    GDS's metal and vias to the cells' pins
    ===============================  ==================================================  ==============================================

@@ -32,11 +32,16 @@ run 05 uses 4.
    09   482ab19  GDS, one router     -6.0       -12.5           -3.2 FF  0         17,953   12,944
                  pass, sign-off
    10   317e65b  global route        +2.5       0               +3.2 FF  0         not run  12,925
+   11   cf808a3  GDS, full route,    +7.5       0               +3.5 FF  0         0        12,915
+                 ECO, sign-off
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,
 ``03-trial-placement.rst``, ``05-clock-tree.rst``, ``06-first-pass.rst``,
-which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst`` and ``10-pin-order.rst``.
+which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst``,
+``10-pin-order.rst`` and ``11-closure.rst``. Run 11's timing and DRC count
+are the sign-off run's on extracted parasitics (DRC in 60 of 300 windows),
+its area is the routed design area, and its router ran at 12 threads.
 Run 09's timing and DRC count are the sign-off run's on extracted
 parasitics (router markers after its first pass), and its area is the
 routed design area. Run 10's timing is from global-route parasitics after
