@@ -224,8 +224,10 @@ SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` at commit cf808a3) passed every
 check, and failed only on
 the pending rows of run 09, under which nothing failed any more. It
 recorded its figures in ``runs/signoff.csv``. The pending list was then
-emptied, and the release run (``signoff run --release``) followed; its
-verdict is given in ``doc/release-1.0.rst``.
+emptied, and the release run (``make signoff SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--release``) followed. It gave SIGNOFF PASS, with 30 checks
+passed and frozen, antenna, levels and faults not applicable, and its record
+check found the 48 main figures within their bounds (``doc/release-1.0.rst``).
 
 .. code-block:: text
 
