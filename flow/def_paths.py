@@ -5,12 +5,13 @@
 """Usage: def_paths.py IN.def OUT.def
 
 KLayout streams each routed chain of a DEF net as one path, with one end
-extension for the whole chain. The router ends some chains with a short
-segment whose last point carries an explicit extension, such as
-( 80940 * ) ( 80937 * 0 ): the database gives the segment before it the
-layer's usual extension at 80940, which reaches past 80937, and KLayout's
-one path stops at 80937. In run 11 that left nine pieces of M2 wire,
-6 nm long, out of the GDS. Here every chain whose last point carries an
+extension for the whole chain. A chain can end with a short segment whose
+last point carries an explicit extension, such as ( 80940 * ) ( 80937 * 0 ):
+the database gives the segment before it the layer's usual extension at
+80940, which reaches past 80937, and KLayout's one path stops at 80937. In
+run 11's first ECO database, whose wires an extraction had reordered, that
+left nine pieces of M2 wire, 6 nm long, out of the GDS; the final database
+of run 11 has no such chain. Here every chain whose last point carries an
 extension at a new point is split before its last segment, so that the
 segment before keeps its own ends, as the database has it. Only the regular
 NETS section is changed, and only the chains that end so.

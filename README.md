@@ -93,6 +93,24 @@ final database and netlist (`make checks-final`, `make check-views`).
 
 The block has one level, so flat timing is the level's own timing.
 
+### Read-path slack by bank
+
+From `bank_slack.tcl` on run 11's final database (cf808a3) with the sign-off
+SPEFs: the worst slack of each queue bank's read address, enable and data
+paths, setup at SS and hold at FF, in ps, and the bank's distance from the
+mean of the 512 `uop_data` output registers. Bank 4 is the farthest.
+
+| bank | distance (um) | address setup | address hold | enable setup | enable hold | data setup | data hold | farthest |
+|---|---|---|---|---|---|---|---|---|
+| 0 | 191.7 | 787.8 | 27.0 | 506.7 | 80.2 | 846.2 | 130.0 | |
+| 1 | 164.8 | 852.2 | 29.4 | 537.0 | 66.9 | 849.5 | 117.0 | |
+| 2 | 106.4 | 783.4 | 28.4 | 603.5 | 35.7 | 889.4 | 109.6 | |
+| 3 | 79.6 | 795.7 | 30.4 | 527.5 | 70.1 | 888.6 | 108.8 | |
+| 4 | 213.5 | 828.3 | 22.5 | 487.9 | 85.2 | 779.2 | 150.5 | yes |
+| 5 | 186.6 | 873.9 | 33.0 | 535.4 | 72.8 | 776.2 | 144.6 | |
+| 6 | 128.2 | 879.6 | 33.0 | 594.5 | 47.9 | 827.7 | 126.6 | |
+| 7 | 101.3 | 862.8 | 37.3 | 614.5 | 64.2 | 840.1 | 122.4 | |
+
 ## Test
 
     make -j2 ci
