@@ -365,8 +365,9 @@ what the views and figures can be used for.
    clock slew                       59.5 ps at TT on three flops of one gated leaf,     a clock that reaches ``clk`` slower than the
                                     against 60 ps                                       integration SDC's 60 ps may take these flops
                                                                                         over the limit
-   DRC                              the deck ran on 60 of the die's 300 windows,        the other windows were not checked
-                                    sign-off's default draw
+   DRC                              the deck ran on 60 of the die's 300 windows in      windows that no draw reached were not
+                                    each of five draws (the default and seeds 2 to      checked
+                                    5), which may overlap; none found a marker
    LVS                              the kit has no LVS deck: sign-off traces the        no device-level comparison was made
                                     GDS's metal and vias to the cells' pins
    ===============================  ==================================================  ==============================================

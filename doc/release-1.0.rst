@@ -116,8 +116,9 @@ test-abstract test-timing-model``).
 ``signoff/pending`` is empty. The limits that integration should know are
 listed in section 11 of the integration notes: the macros' typical-only
 timing views and missing GDS, the macro power that the drop analysis rests
-on, the clock slew 0.5 ps under its limit on one gated leaf, and DRC on 60
-of the 300 windows.
+on, the clock slew 0.5 ps under its limit on one gated leaf, and DRC on
+sampled windows: 60 of the 300 in each of five draws (the default and
+``--seed 2`` to ``5``, which may overlap), none with a marker.
 
 5 Changes since the first full pass
 ===================================

@@ -329,8 +329,10 @@ Not done
 
 * The cause of the old grid's weak VSS was not isolated; the new grid has
   no such difference.
-* DRC ran on 60 of the die's 300 windows, sign-off's default draw; no other
-  draw (``--seed``) was run.
+* DRC ran on 60 of the die's 300 windows in each draw. Besides sign-off's
+  default draw, four more (``signoff run --only drc --seed 2`` to ``5``) found
+  no marker; draws may overlap, and which windows they covered was not
+  tallied, so part of the die may still be unchecked.
 * The clock slew at TT is within 0.5 ps of its limit on three flops of one
   gated leaf, and the flow does not time TT. A change to the clock tree
   that lengthens that leaf would need the TT session again.

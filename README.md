@@ -59,7 +59,7 @@ applicable. The results below are the release run's.
 | slack | pass: setup +7.5 ps at SS, hold +3.5 ps at FF, in both modes |
 | routing | pass: no router marker, open or short, 699,582 um of wire |
 | lvs | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck) |
-| drc | pass: no marker in the judged rules, in 60 of 300 windows |
+| drc | pass: no marker in the judged rules, in 60 of 300 windows; four more draws (`--seed 2` to `5`, which may overlap) found none either |
 | ir | pass: VDD 1.37%, VSS 1.32% (at most 3%) |
 | rebuilt | pass: the committed abstract and timing models equal a fresh `make views` |
 | record | pass: the 48 main figures lie within their bounds of `runs/signoff.csv` |
