@@ -260,21 +260,25 @@ alone.
 
 .. table:: Ports during and after a reset of the block
 
-   =======================  ======================================================================
-   port                     during reset and after ``rst_n`` rises
-   =======================  ======================================================================
-   ``disp_ready``           low from the first cycle in which the input stage is in reset; rises
-                            only after version 0 is written into every history copy
-   ``uop_reset``,           high in the cycle in which ``disp_ready`` falls, until the block is
-   ``lsu_reset``            ready again
-   ``uop_valid``            low; micro-ops already sent are dropped by the lane sequencer without
-                            credit while ``uop_reset`` is high
-   ``uop_credit``,          ignored while the indication is high and for two cycles after it
-   ``seq_req_valid``,       falls; the credit counter restarts at 48 and pending reads get no
-   ``lsu_req_valid``,       response
-   ``lsu_vl_valid``
-   ``csr_valid``            low; reports of instructions lost with the reset are not sent
-   =======================  ======================================================================
+   +--------------------+-----------------------------------------------------------------------+
+   | port               | during reset and after ``rst_n`` rises                                |
+   +====================+=======================================================================+
+   | ``disp_ready``     | low from the first cycle in which the input stage is in reset; rises  |
+   |                    | only after version 0 is written into every history copy               |
+   +--------------------+-----------------------------------------------------------------------+
+   | ``uop_reset``,     | high in the cycle in which ``disp_ready`` falls, until the block is   |
+   | ``lsu_reset``      | ready again                                                           |
+   +--------------------+-----------------------------------------------------------------------+
+   | ``uop_valid``      | low; micro-ops already sent are dropped by the lane sequencer without |
+   |                    | credit while ``uop_reset`` is high                                    |
+   +--------------------+-----------------------------------------------------------------------+
+   | ``uop_credit``,    | ignored while the indication is high and for two cycles after it      |
+   | ``seq_req_valid``, | falls; the credit counter restarts at 48 and pending reads get no     |
+   | ``lsu_req_valid``, | response                                                              |
+   | ``lsu_vl_valid``   |                                                                       |
+   +--------------------+-----------------------------------------------------------------------+
+   | ``csr_valid``      | low; reports of instructions lost with the reset are not sent         |
+   +--------------------+-----------------------------------------------------------------------+
 
 A transfer accepted before ``disp_ready`` falls is lost with the reset, and the
 scalar core treats the reset as a flush of it.
@@ -291,23 +295,28 @@ notes.
 
 .. table:: Hand-off views
 
-   ==========================  ==============================================================
-   file                        content
-   ==========================  ==============================================================
-   ``vdu.gds``                 layout; the SRAM macros are empty boxes, as the kit ships no
-                               GDS for them
-   ``vdu.v``                   netlist without taps and fillers
-   ``vdu_SS.spef``,            parasitics, extracted as sign-off extracts them (one rule set,
-   ``vdu_FF.spef``             so the two files are equal)
-   ``vdu_func.sdc``,           the block's clock, port budgets and mode, without
-   ``vdu_shift.sdc``           ``set_driving_cell``; input slews of 15 ps on data and 60 ps on
-                               ``clk``
-   ``vdu.lef``                 outline, signal pins on their layers in the pin order,
-                               obstructions on M1 to M7 except the keep-out on M1 to M5, the
-                               M8 and M9 straps as VDD and VSS pins
-   ``vdu_MODE_CORNER.lib``     timing model for ``func`` and ``shift`` at SS and FF, each
-                               written in a session of its own
-   ==========================  ==============================================================
+   +-------------------------+-----------------------------------------------------------------+
+   | file                    | content                                                         |
+   +=========================+=================================================================+
+   | ``vdu.gds``             | layout; the SRAM macros are empty boxes, as the kit ships no    |
+   |                         | GDS for them                                                    |
+   +-------------------------+-----------------------------------------------------------------+
+   | ``vdu.v``               | netlist without taps and fillers                                |
+   +-------------------------+-----------------------------------------------------------------+
+   | ``vdu_SS.spef``,        | parasitics, extracted as sign-off extracts them (one rule set,  |
+   | ``vdu_FF.spef``         | so the two files are equal)                                     |
+   +-------------------------+-----------------------------------------------------------------+
+   | ``vdu_func.sdc``,       | the block's clock, port budgets and mode, without               |
+   | ``vdu_shift.sdc``       | ``set_driving_cell``; input slews of 15 ps on data and 60 ps on |
+   |                         | ``clk``                                                         |
+   +-------------------------+-----------------------------------------------------------------+
+   | ``vdu.lef``             | outline, signal pins on their layers in the pin order,          |
+   |                         | obstructions on M1 to M7 except the keep-out on M1 to M5, the   |
+   |                         | M8 and M9 straps as VDD and VSS pins                            |
+   +-------------------------+-----------------------------------------------------------------+
+   | ``vdu_MODE_CORNER.lib`` | timing model for ``func`` and ``shift`` at SS and FF, each      |
+   |                         | written in a session of its own                                 |
+   +-------------------------+-----------------------------------------------------------------+
 
 The timing models carry the block's own 5% OCV, because OpenROAD's model
 writer drops the derates and every arc is taken from the block's flat timing

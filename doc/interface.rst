@@ -27,7 +27,7 @@ below by edge. Slot ``k`` of a two-slot bus occupies bits ``[W*k +: W]``.
    =======================  =====  ======  =========================================  ======
    port                     dir    width   function                                   budget
    =======================  =====  ======  =========================================  ======
-   ``clk``                  in     1       core clock, 1.25 ns
+   ``clk``                  in     1       core clock, 1.25 ns                        clock
    ``rst_n``                in     1       synchronous reset, active low              625 ps
    ``disp_valid``           in     2       slot holds an instruction or packet        500 ps
    ``disp_config``          in     2       slot holds a configuration packet          500 ps
@@ -43,7 +43,7 @@ below by edge. Slot ``k`` of a two-slot bus occupies bits ``[W*k +: W]``.
    ``csr_drained``          out    1       drain complete, one-cycle pulse            500 ps
    ``rob_flush_valid``      in     1       flush                                      625 ps
    ``rob_flush_tag``        in     8       youngest surviving instruction             625 ps
-   ``rob_retire_valid`` in  1      retire  625 ps
+   ``rob_retire_valid``     in     1       retire                                     625 ps
    ``rob_retire_tag``       in     8       youngest retired instruction               625 ps
    ``uop_valid``            out    4       micro-op slot valid                        560 ps
    ``uop_data``             out    512     128-bit micro-op per slot                  560 ps
@@ -263,59 +263,51 @@ OPMVV and OPMVX (V and X forms):
 
 .. table:: OPM funct6
 
-   =========  ======  ===============================================================
-   f6         forms   class
-   =========  ======  ===============================================================
-   00 to 07   V       R
-   08 to 0B   V X     V
-   0E, 0F     X       V
-   10         V       O when the vs1 field is ``00000``, ``10000`` or ``10001``
-   10         X       O when the vs2 field is ``00000``
-   12         V       E8 for vs1 ``00010``/``00011``, E4 for ``00100``/``00101``,
-                      E2 for ``00110``/``00111``
-   14         V       O for vs1 ``00001``, ``00010``, ``00011``; V for ``10000``, ``10001``
-   17         V       V
-   18 to 1F   V       O
-   20 to 27   V X     V
-   29, 2B,    V X     V
-   2D, 2F
-   30 to 37   V X     W
-   38, 3A,    V X     W
-   3B, 3C,
-   3D, 3F
-   3E         X       W
-   =========  ======  ===============================================================
+   ======================  ======  ===============================================================
+   f6                      forms   class
+   ======================  ======  ===============================================================
+   00 to 07                V       R
+   08 to 0B                V X     V
+   0E, 0F                  X       V
+   10                      V       O when the vs1 field is ``00000``, ``10000`` or ``10001``
+   10                      X       O when the vs2 field is ``00000``
+   12                      V       E8 for vs1 ``00010``/``00011``, E4 for ``00100``/``00101``,
+                                   E2 for ``00110``/``00111``
+   14                      V       O for vs1 ``00001``, ``00010``, ``00011``; V for ``10000``, ``10001``
+   17                      V       V
+   18 to 1F                V       O
+   20 to 27                V X     V
+   29, 2B, 2D, 2F          V X     V
+   30 to 37                V X     W
+   38, 3A, 3B, 3C, 3D, 3F  V X     W
+   3E                      X       W
+   ======================  ======  ===============================================================
 
 OPFVV and OPFVF (V and F forms):
 
 .. table:: OPF funct6
 
-   =============  ======  ========================================================
-   f6             forms   class
-   =============  ======  ========================================================
-   00, 02, 04,    V F     V
-   06, 08 to 0A
-   01, 03, 05,    V       R
-   07
-   0E, 0F         F       V
-   10             V       O when the vs1 field is ``00000``
-   10             F       O when the vs2 field is ``00000``
-   12             V       V for vs1 ``00000`` to ``00011``, ``00110``, ``00111``;
-                          W for ``01000`` to ``01100``, ``01110``, ``01111``;
-                          N for ``10000`` to ``10111``
-   13             V       V for vs1 ``00000``, ``00100``, ``00101``, ``10000``
-   17             F       V
-   18, 19, 1B,    V F     M
-   1C
-   1D, 1F         F       M
-   20, 24         V F     V
-   21, 27         F       V
-   28 to 2F       V F     V
-   30, 32, 34,    V F     W
-   36, 38,
-   3C to 3F
-   31, 33         V       WR
-   =============  ======  ========================================================
+   ==============================  ======  ========================================================
+   f6                              forms   class
+   ==============================  ======  ========================================================
+   00, 02, 04, 06, 08 to 0A        V F     V
+   01, 03, 05, 07                  V       R
+   0E, 0F                          F       V
+   10                              V       O when the vs1 field is ``00000``
+   10                              F       O when the vs2 field is ``00000``
+   12                              V       V for vs1 ``00000`` to ``00011``, ``00110``, ``00111``;
+                                           W for ``01000`` to ``01100``, ``01110``, ``01111``;
+                                           N for ``10000`` to ``10111``
+   13                              V       V for vs1 ``00000``, ``00100``, ``00101``, ``10000``
+   17                              F       V
+   18, 19, 1B, 1C                  V F     M
+   1D, 1F                          F       M
+   20, 24                          V F     V
+   21, 27                          F       V
+   28 to 2F                        V F     V
+   30, 32, 34, 36, 38, 3C to 3F    V F     W
+   31, 33                          V       WR
+   ==============================  ======  ========================================================
 
 4.4 Illegal instructions
 ------------------------
