@@ -221,7 +221,8 @@ $(BUILD)/final.v: $(BUILD)/final.odb
 SIGNOFF_OUT  ?= build/signoff/vdu
 SIGNOFF_JOBS ?= 8
 
-signoff: $(BUILD)/final.odb
+# The configuration also reads the views that [[rebuilt]] compares.
+signoff: $(BUILD)/final.odb views
 	signoff run signoff/vdu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	  status=$$?; $(MAKE) -k checks-final || status=1; exit $$status
 
@@ -308,3 +309,6 @@ clean-layout:
 
 # Hand-off views and their checks
 include flow/views.mk
+
+# ECO 1 on the release 1.0 layout
+include eco/eco1.mk

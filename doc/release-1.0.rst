@@ -23,6 +23,15 @@ on the same routed database, into a scratch folder, and copied into the
 build folder, since a sign-off run was then reading the build folder's
 final database. The figures below are that build's.
 
+At that commit ``make signoff`` did not build the views that the
+configuration's ``[[rebuilt]]`` entries compare, and the release run read
+views that ``make views`` had written into the same build folder. From a
+clean checkout the same command then fails on ``rebuilt`` alone, with no
+``build/vdu/views/vdu.lef``. ``make signoff`` now builds the views first,
+so a clean checkout gives the verdict of section 2. On these machines the
+router takes 1 h 28 min to 3 h 20 min at 12 threads for the same wires, and
+a whole rebuild with ``make signoff SIGNOFF_JOBS=14`` about five hours.
+
 2 Sign-off
 ==========
 
@@ -81,8 +90,9 @@ Two whole ``signoff run`` passes were made on the final database:
 ``make views`` writes the views into ``build/vdu/views/``. The abstract and
 the timing models are committed in ``views/`` and equal the built ones
 (sign-off's rebuilt check). The SHA-256 checksums of the built files
-follow. KLayout writes the time of streaming into the GDS header, so a
-rebuilt GDS has the same geometry and another checksum.
+follow. KLayout writes the time of streaming into the GDS header, and
+OpenROAD the time of writing into the ``*DATE`` line of each SPEF header, so
+a rebuilt GDS or SPEF has the same content and another checksum.
 
 .. table:: Views and checksums
 
@@ -129,7 +139,8 @@ FAIL: routing, LVS, DRC, slack and IR). Since then:
 * The pin stage places every port from the committed pin order table.
 * Global route holds back more of M2 and M3 for pin access; the router's
   first pass left 20,681 violations against 24,894, and the router ran to
-  the end with none, in 1 h 28 min at 12 threads.
+  the end with none, in 1 h 28 min at 12 threads (up to 3 h 20 min for the
+  same wires in later rebuilds on these machines).
 * The power grid has 2 um M8 and M9 straps, an own M5 to M7 stack over every
   macro, and bumps read as 16 um pads over both macro rows (specification
   section 9): the IR drop fell from 10.8% and 28.9% to 1.37% and 1.32%.

@@ -141,7 +141,7 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make route` | detailed route at 12 threads |
 | `make eco` | clock slew, hold and setup repair on the route stage's extracted parasitics by threshold-flavour swaps, which leave every wire in place |
 | `make final` | fill, final database, DEF, netlist and GDS (streamed from a DEF whose short last segments stand as paths of their own, `flow/def_paths.py`) |
-| `make signoff` | everything above, the whole `signoff run` and the project's own checks |
+| `make signoff` | everything above and the views, the whole `signoff run` and the project's own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan check on the placed database (`check-final` on the final one) |
 | `make fourstate` | four-state reset simulation in Icarus |
@@ -155,7 +155,9 @@ unconstrained endpoint or a constraint that matches nothing.
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
 inputs changed. `THREADS` (default 8) is the thread count of every stage; the
-router is fixed at 12 threads so that a rerun gives the same wires.
+router is fixed at 12 threads so that a rerun gives the same wires, and
+takes 1 h 28 min to 3 h 20 min on these machines; a whole `make signoff`
+from a clean checkout takes about five hours.
 `DROUTE_END_ITER` (default 64) is the router's last pass, counted from 0, and
 `FINAL_FROM=route` builds the final database without the ECO stage.
 `SIGNOFF_JOBS` (default 8) is the core count of the sign-off run.
