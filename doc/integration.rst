@@ -289,9 +289,8 @@ scalar core treats the reset as a flush of it.
 ``make views`` builds the hand-off views from the final database into
 ``build/vdu/views/``. They are listed below. The abstract and the four
 timing models are also committed in ``views/``, and sign-off's rebuilt
-check compares them with a fresh build; the GDS, netlist and SPEF are built
-only, because of their size. Their checksums for run 11 are in the release
-notes.
+check compares them with a fresh build. The GDS, netlist, SPEF and SDC are
+built only. Their checksums for run 11 are in the release notes.
 
 .. table:: Hand-off views
 
@@ -306,27 +305,139 @@ notes.
    | ``vdu_SS.spef``,        | parasitics, extracted as sign-off extracts them (one rule set,  |
    | ``vdu_FF.spef``         | so the two files are equal)                                     |
    +-------------------------+-----------------------------------------------------------------+
-   | ``vdu_func.sdc``,       | the block's clock, port budgets and mode, without               |
-   | ``vdu_shift.sdc``       | ``set_driving_cell``; input slews of 15 ps on data and 60 ps on |
-   |                         | ``clk``                                                         |
+   | ``vdu_func.sdc``,       | clock, mode, derates, input slews, loads and port budgets in    |
+   | ``vdu_shift.sdc``       | plain SDC commands, written by ``flow/views/sdc.tcl``           |
+   |                         | (section 9.1)                                                   |
    +-------------------------+-----------------------------------------------------------------+
    | ``vdu.lef``             | outline, signal pins on their layers in the pin order,          |
    |                         | obstructions on M1 to M7 except the keep-out on M1 to M5, the   |
    |                         | M8 and M9 straps as VDD and VSS pins                            |
    +-------------------------+-----------------------------------------------------------------+
    | ``vdu_MODE_CORNER.lib`` | timing model for ``func`` and ``shift`` at SS and FF, each      |
-   |                         | written in a session of its own                                 |
+   |                         | written in a session of its own (section 9.2)                   |
    +-------------------------+-----------------------------------------------------------------+
 
-The timing models carry the block's own 5% OCV, because OpenROAD's model
-writer drops the derates and every arc is taken from the block's flat timing
-with derates. The SS model gives the late clock-to-output, for setup at the
-core, and the FF model the early one, for hold. The core must time the model
-with a propagated clock, since with an ideal clock OpenSTA takes the model's
-clock-tree arcs as latency. ``check_timing_model.tcl`` compares every port
-group of each model with flat timing of the routed block within 2 ps, and
 ``check_abstract.tcl`` compares the abstract with the database and the pin
 order table.
+
+9.1 Hand-off SDC
+----------------
+
+Each view SDC is written from ``constraints/vdu_MODE_integration.sdc`` on the
+final database. Every query is resolved to named ports, pins, clocks and
+library cells, the clock is propagated, and the file sources nothing, so it
+reads alone in any STA tool. It contains no ``set_driving_cell``, and its
+input slews are 15 ps on data and 60 ps on ``clk``.
+
+The budgets count from the mean clock arrival at the block's registers. An
+SDC can name that arrival only through one register, so every
+``set_input_delay`` and ``set_output_delay`` carries a ``-reference_pin``.
+Sign-off picks the register nearest the mean in each corner's own session,
+and at SS and FF it picks different registers. The view names one register
+for both corners, the free-running register whose arrival lies nearest the
+mean at SS and at FF. A gated register is not taken, because OpenSTA passes
+no edge through the kit's ICG while SE is held at 1, so a gated reference
+would have no clock in ``shift``. The reference and its arrival are given
+below. Each arrival is measured from the ``clk`` pin and lies midway between
+the early and late arrival with the 5% derates, on run 11's final database
+with the views' ``vdu_SS.spef``.
+
+.. table:: Budget reference (run 11, final database)
+
+   ======  ===========================  ======================  ==================
+   corner  mean of 9,084 registers      reference register      reference less
+           from ``clk`` (ps)            from ``clk`` (ps)       mean (ps)
+   ======  ===========================  ======================  ==================
+   SS      349.7                        348.1                   -1.6
+   FF      213.1                        213.6                   +0.5
+   ======  ===========================  ======================  ==================
+
+The reference register is ``u_front.u_tracker.cur_vtype[2]$_SDFFE_PP0P_``.
+Its pin name follows the netlist, so a new netlist needs a new SDC from
+``make views``. Each budget in the view is therefore at most 1.6 ps from
+the budget of the interface specification.
+
+In ``shift``, OpenSTA must read the kit's SEQ libraries without the
+condition ``(ENA) + (!ENA * SE)`` on the ICG's GCLK fall arc, as
+``flow/views/libraries.tcl`` does. With the files as shipped, 8,370 of the
+9,084 registers sit behind a gate that passes no clock, and 1,754 setup and
+hold checks at the ports go untimed.
+
+``make check-views-sdc`` reads each view SDC in plain ``sta`` with the
+netlist, the kit's Liberty at SS and the SPEF, and with no other file. It
+fails on a ``source`` command in the SDC, on any warning or error that
+``read_sdc`` raises, and on a port with no setup or no hold check that case
+analysis does not hold. ``make test-views-sdc`` shows it failing on an SDC
+that sources the sign-off helper, one whose west outputs lost their hold
+budget, one with a query that matches no port and one whose reference
+register is missing from the netlist. The results on run 11's final
+database are given below.
+
+.. table:: View SDC check (run 11, SS)
+
+   =======  ===========  =======================  =========================
+   mode     ports timed  held by case analysis    worst port slack (ps)
+   =======  ===========  =======================  =========================
+   func     1,025        1 (``scan_en``)          setup 311.6, hold 27.7
+   shift    1,025        1 (``scan_en``)          setup 4,649.4, hold 27.7
+   =======  ===========  =======================  =========================
+
+9.2 Timing models and output loads
+----------------------------------
+
+The core may put 0.5 to 20 fF on every output. The low end is one receiver
+pin at an abutting edge with no wire (the kit's BUFx4 input is 0.53 fF).
+The high end is a receiver behind about 100 um of M4 or M5, which the
+platform puts at 0.19 and 0.17 fF/um, and a top-level route longer than
+that must be buffered in the core. Each output is driven by a
+BUFx4_ASAP7_75t_L, whose limit is 184 fF. The late clock-to-output at SS
+grows by 1.3 to 2.0 ps per fF over the range, and at 20 fF every output in
+``func`` still has at least 342 ps of its budget left (``lsu_reset``). The
+range and the SDC loads are given below by group.
+
+.. table:: Output load range
+
+   =====  ===================================  ==============  ==============  ============
+   edge   outputs                              func SDC (fF)   shift SDC (fF)  range (fF)
+   =====  ===================================  ==============  ==============  ============
+   west   ``disp_ready``, ``csr_*``            5               10              0.5 to 20
+   east   ``uop_*``, ``seq_rsp_*``             5               10              0.5 to 20
+   south  ``lsu_rsp_*``, ``lsu_reset``         10              10              0.5 to 20
+   south  ``scan_out``                         10              10              0.5 to 20
+   =====  ===================================  ==============  ==============  ============
+
+OpenROAD's model writer drops the derates and leaves out the output wire,
+so every arc of a model is taken from the flat timing of the routed block
+with its derates and extracted parasitics. An output's clock-to-output
+table is timed flat at 0.5, 2, 5, 10 and 20 fF, with the SPEF read again at
+each load, because OpenSTA keeps the delays of a load set after timing
+until the parasitics are read again. Each table point therefore holds the
+output wire's resistance. Between points STA interpolates linearly, and
+beyond 20 fF it extrapolates, which is not checked. The output transition
+tables are the model writer's own and are not compared.
+
+The SS model gives the late clock-to-output, for setup at the core, and the
+FF model the early one, for hold. The core must time a model with a
+propagated clock, since with an ideal clock OpenSTA takes the model's
+clock-tree arcs as latency. ``check_timing_model.tcl`` compares every port
+group of each model with flat timing of the routed block within 2 ps, and
+every output at its SDC load and at 0.5 and 20 fF. These loads are table
+points, so the check confirms the flat figures and the table layout, not
+the interpolation between points. ``make test-timing-model`` shows it
+failing on a model whose ``uop_valid[0]`` table holds its 5 fF figure at
+every point (29.1 ps off at 20 fF). The largest differences on run 11's
+final database are given below.
+
+.. table:: Timing models against flat timing (run 11, largest difference, ps)
+
+   =====  ======  ===========  ==================  ==================  ==================
+   mode   corner  inputs       outputs, SDC load   outputs, 0.5 fF     outputs, 20 fF
+   =====  ======  ===========  ==================  ==================  ==================
+   func   SS      0.00         0.00                0.00                0.00
+   func   FF      0.00         0.00                0.00                0.00
+   shift  SS      0.00         0.00                0.00                0.00
+   shift  FF      0.00         0.00                0.00                0.00
+   =====  ======  ===========  ==================  ==================  ==================
 
 10 Per-bank read-path slack
 ===========================

@@ -10,9 +10,11 @@ VIEW_FILES   = $(VIEWS)/vdu.gds $(VIEWS)/vdu.v $(VIEWS)/vdu.lef \
                $(VIEWS)/vdu_SS.spef $(VIEWS)/vdu_FF.spef \
                $(foreach mode,$(VIEW_MODES),$(VIEWS)/vdu_$(mode).sdc) $(VIEW_LIBS)
 VIEW_CHECKS  = $(BUILD)/views_check
+VIEW_ARRIVAL = $(BUILD)/views_arrival
 VIEW_SCRATCH = LIBERTY_SCRATCH=$(BUILD)/views_liberty
 
-.PHONY: views check-views check-abstract check-timing-model test-abstract test-timing-model
+.PHONY: views check-views check-abstract check-timing-model check-views-sdc \
+        test-abstract test-timing-model test-views-sdc
 
 views: $(VIEW_FILES)
 
@@ -45,9 +47,28 @@ $(VIEWS)/vdu_FF.spef: $(VIEWS)/vdu_SS.spef
 # Constraints, abstract and timing models
 # --------------------------------------------------------------------------
 
-$(VIEWS)/vdu_%.sdc: constraints/vdu_%_integration.sdc
-	@mkdir -p $(VIEWS)
-	{ echo "# vdu_$*.sdc  copied by flow/views.mk from $<"; cat $<; } > $@
+# Clock arrival at every register, one session a mode and corner
+define view_arrival
+$(VIEW_ARRIVAL)/$(1)_$(2).tsv: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+  flow/views/arrival.tcl flow/views/libraries.tcl
+	@mkdir -p $(VIEW_ARRIVAL) $(LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
+	  VIEW_SDC=constraints/vdu_$(1)_integration.sdc VIEW_CORNER=$(2) VIEW_ARRIVAL=$$@ \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/arrival.tcl \
+	  > $(LOGS)/views_arrival_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/views_arrival_$(1)_$(2).log; exit 1)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrival,$(mode),$(corner)))))
+
+# The hand-off SDC: the integration SDC with every query and the budgets'
+# reference resolved, so that it reads alone in any STA tool
+$(VIEWS)/vdu_%.sdc: $(VIEW_ARRIVAL)/%_SS.tsv $(VIEW_ARRIVAL)/%_FF.tsv constraints/vdu_%_integration.sdc \
+  flow/views/sdc.tcl flow/views/libraries.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_MODE=$* \
+	  VIEW_SDC=constraints/vdu_$*_integration.sdc VIEW_SDC_OUT=$@ \
+	  VIEW_ARRIVAL_SS=$(VIEW_ARRIVAL)/$*_SS.tsv VIEW_ARRIVAL_FF=$(VIEW_ARRIVAL)/$*_FF.tsv \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/sdc.tcl \
+	  > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
 
 $(VIEWS)/vdu.lef: $(BUILD)/final.odb flow/views/abstract.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -58,7 +79,7 @@ $(VIEWS)/vdu.lef: $(BUILD)/final.odb flow/views/abstract.tcl
 # view_lib(mode, corner): one session each
 define view_lib
 $(VIEWS)/vdu_$(1)_$(2).lib: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
-  flow/views/timing_model.tcl flow/views/libraries.tcl
+  flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/loads.tcl
 	@mkdir -p $(LOGS)
 	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
 	  VIEW_SDC=constraints/vdu_$(1)_integration.sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ \
@@ -71,7 +92,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # Checks of the views
 # --------------------------------------------------------------------------
 
-check-views: check-abstract check-timing-model
+check-views: check-abstract check-timing-model check-views-sdc
 
 check-abstract: $(VIEWS)/vdu.lef
 	ABSTRACT_DB=$(BUILD)/final.odb ABSTRACT_LEF=$(VIEWS)/vdu.lef \
@@ -80,7 +101,7 @@ check-abstract: $(VIEWS)/vdu.lef
 # Flat timing of the routed block, one table a mode and corner
 define flat_table
 $(VIEW_CHECKS)/flat_$(1)_$(2).tsv: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
-  scripts/check_timing_model.tcl flow/views/libraries.tcl
+  scripts/check_timing_model.tcl flow/views/libraries.tcl flow/views/loads.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	$(STAGE_ENV) $(VIEW_SCRATCH) TIMING_MODEL_PART=flat TIMING_MODEL_CORNER=$(2) TIMING_MODEL_TABLE=$$@ \
 	  TIMING_MODEL_DB=$(BUILD)/final.odb TIMING_MODEL_SPEF=$(VIEWS)/vdu_$(2).spef \
@@ -100,9 +121,28 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat
 
 check-timing-model: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),check-timing-model-$(mode)-$(corner)))
 
+# Each hand-off SDC in plain sta with the netlist, the kit's Liberty and the
+# SPEF. The shift mode reads the SEQ copies that pass the clock through the
+# ICG with SE held at 1.
+VIEW_SDC_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CORNER=SS CHECK_NETLIST=$(VIEWS)/vdu.v CHECK_SPEF=$(VIEWS)/vdu_SS.spef
+
+check-views-sdc-func: $(VIEWS)/vdu_func.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
+	$(VIEW_SDC_CHECK) CHECK_SDC=$(VIEWS)/vdu_func.sdc sta -no_init -no_splash -exit flow/views/check_sdc.tcl
+
+check-views-sdc-shift: $(VIEWS)/vdu_shift.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
+	$(VIEW_SDC_CHECK) CHECK_SDC=$(VIEWS)/vdu_shift.sdc CHECK_SEQ_DIR=$(BUILD)/views_liberty \
+	  sta -no_init -no_splash -exit flow/views/check_sdc.tcl
+
+check-views-sdc: check-views-sdc-func check-views-sdc-shift
+
+.PHONY: check-views-sdc-func check-views-sdc-shift
+
 # Each check must fail on every damaged copy of its view.
 test-abstract: $(VIEWS)/vdu.lef
 	OPENROAD=$(OPENROAD) tests/cases/abstract_faults.sh $(BUILD)/final.odb $(VIEWS)/vdu.lef $(VIEW_CHECKS)/abstract_faults
+
+test-views-sdc: $(VIEWS)/vdu_func.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
+	$(VIEW_SDC_CHECK) tests/cases/view_sdc_faults.sh $(VIEWS)/vdu_func.sdc $(VIEW_CHECKS)/view_sdc_faults
 
 test-timing-model: $(VIEW_CHECKS)/flat_func_SS.tsv $(VIEW_CHECKS)/flat_func_FF.tsv $(VIEWS)/vdu_func_SS.lib $(VIEWS)/vdu_func_FF.lib $(VIEWS)/vdu.v
 	$(STAGE_ENV) tests/cases/timing_model_faults.sh $(VIEWS) $(VIEW_CHECKS) $(VIEW_CHECKS)/timing_model_faults

@@ -12,11 +12,13 @@
 # An arc may differ from the flat figure by at most 2 ps. That is a quarter
 # of the 8 ps hold uncertainty, and well below the 15 to 20 ps by which the
 # block's OCV moves an arc or the 25 ps of a driving cell on clk, the faults
-# that the view flow has to keep out. The model's output tables are set at
-# each port's load in the mode's SDC; away from that load they leave out the
-# output wire's resistance, which put uop_valid[0] 3.2 ps off at 10 fF in
-# run 11 when the tables were set at 5 fF.
+# that the view flow has to keep out. Outputs are compared at each port's
+# SDC load and at both ends of the stated load range, because a table that
+# is exact at one load only can leave out the output wire's resistance
+# elsewhere (uop_valid[0] was 3.2 ps off at 10 fF in run 11).
 set tolerance 2.0
+source [file dirname [info script]]/../flow/views/loads.tcl
+set loads [list sdc {} low [lindex $output_load_range 0] high [lindex $output_load_range 1]]
 
 set part     $::env(TIMING_MODEL_PART)
 set corner   $::env(TIMING_MODEL_CORNER)
@@ -76,10 +78,17 @@ if {$part eq "flat"} {
   read_constraints $sdc
   set_propagated_clock [all_clocks]
 
+  # A load set after timing counts only once the parasitics are read again.
   set channel [open $table w]
-  set slacks [port_slacks]
-  dict for {name values} $slacks {
-    puts $channel [join [list $name {*}$values] \t]
+  dict for {label load} $::loads {
+    if {$load ne ""} {
+      set_load $load [all_outputs]
+      if {[catch {read_spef $::env(TIMING_MODEL_SPEF)} message]} { stop "read_spef: $message" }
+    }
+    set slacks [port_slacks]
+    dict for {name values} $slacks {
+      puts $channel [join [list $name $label {*}$values] \t]
+    }
   }
 
   # Load on the clock port: pins and wire
@@ -111,8 +120,8 @@ foreach line [split [read $channel] \n] {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "clk" && [llength $fields] == 3} {
     set flat_clock [lindex $fields 2]
-  } elseif {[llength $fields] == 6} {
-    dict set flat [lindex $fields 0] [lrange $fields 1 end]
+  } elseif {[llength $fields] == 7 && [dict exists $loads [lindex $fields 1]]} {
+    dict set flat [lindex $fields 1] [lindex $fields 0] [lrange $fields 2 end]
   } else {
     stop "unparsed line '$line' in $table"
   }
@@ -164,7 +173,12 @@ set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
 
-set model_slacks [port_slacks]
+# A model has no parasitics, so a later load counts at once.
+set model_slacks {}
+dict for {label load} $loads {
+  if {$load ne ""} { set_load $load [all_outputs] }
+  dict set model_slacks $label [port_slacks]
+}
 
 # --------------------------------------------------------------------------
 # Comparison by port group
@@ -202,72 +216,83 @@ proc figure {check side slack} {
 
 set failures {}
 set rows {}
-set seen {}
-foreach {group direction patterns} $groups {
-  set ports 0
-  set timed 0
-  set worst {}
-  set extreme {}
-  foreach name [lsort -dictionary [dict keys $flat]] {
-    set flat_values [dict get $flat $name]
-    if {[lindex $flat_values 0] ne $direction} continue
-    set match 0
-    foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
-    if {!$match || [dict exists $seen $name]} continue
-    dict set seen $name 1
-    incr ports
-    if {![dict exists $model_slacks $name]} {
-      lappend failures "$name is not a pin of the model"
-      continue
-    }
-    set model_values [dict get $model_slacks $name]
-    foreach {column index} $columns {
-      set side [lindex [split $column _] 0]
-      set check [expr {$direction eq "input" ? ($side eq "max" ? "setup" : "hold") : "clock-to-output"}]
-      if {$direction eq "output" && $side ne $output_side} continue
-      set flat_slack  [lindex $flat_values $index]
-      set model_slack [lindex $model_values $index]
-      if {$flat_slack eq $model_slack && ![string is double -strict $flat_slack]} continue
-      if {![string is double -strict $flat_slack] || ![string is double -strict $model_slack]} {
-        lappend failures "$name $check [lindex [split $column _] 1]: flat $flat_slack, model $model_slack"
+dict for {label load} $loads {
+  set seen {}
+  set at [expr {$label eq "sdc" ? "SDC load" : "$load fF"}]
+  set flat_slacks [dict get $flat $label]
+  set model_at [dict get $model_slacks $label]
+  foreach {group direction patterns} $groups {
+    # Inputs do not depend on the output load.
+    if {$direction eq "input" && $label ne "sdc"} continue
+    set ports 0
+    set timed 0
+    set worst {}
+    set extreme {}
+    foreach name [lsort -dictionary [dict keys $flat_slacks]] {
+      set flat_values [dict get $flat_slacks $name]
+      if {[lindex $flat_values 0] ne $direction} continue
+      set match 0
+      foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
+      if {!$match || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      incr ports
+      if {![dict exists $model_at $name]} {
+        lappend failures "$name is not a pin of the model"
         continue
       }
-      incr timed
-      set difference [expr {$model_slack - $flat_slack}]
-      if {![dict exists $worst $check] || abs($difference) > abs([lindex [dict get $worst $check] 0])} {
-        dict set worst $check [list $difference $name]
-      }
+      set model_values [dict get $model_at $name]
+      foreach {column index} $columns {
+        set side [lindex [split $column _] 0]
+        set check [expr {$direction eq "input" ? ($side eq "max" ? "setup" : "hold") : "clock-to-output"}]
+        if {$direction eq "output" && $side ne $output_side} continue
+        set flat_slack  [lindex $flat_values $index]
+        set model_slack [lindex $model_values $index]
+        if {$flat_slack eq $model_slack && ![string is double -strict $flat_slack]} continue
+        if {![string is double -strict $flat_slack] || ![string is double -strict $model_slack]} {
+          lappend failures "$name $check [lindex [split $column _] 1] at $at: flat $flat_slack, model $model_slack"
+          continue
+        }
+        incr timed
+        set difference [expr {$model_slack - $flat_slack}]
+        if {![dict exists $worst $check] || abs($difference) > abs([lindex [dict get $worst $check] 0])} {
+          dict set worst $check [list $difference $name]
+        }
 
-      # The group's governing figure: the largest constraint or late
-      # clock-to-output, the smallest early clock-to-output
-      set flat_figure  [figure $check $side $flat_slack]
-      set model_figure [figure $check $side $model_slack]
-      set sign [expr {$check eq "clock-to-output" && $side eq "min" ? -1 : 1}]
-      if {![dict exists $extreme $check] || $sign * $flat_figure > $sign * [lindex [dict get $extreme $check] 0]} {
-        dict set extreme $check [list $flat_figure $model_figure]
-      }
-      if {abs($difference) > $tolerance} {
-        lappend failures [format "%s %s %s: model %.1f ps from flat" $name $check [lindex [split $column _] 1] $difference]
+        # The group's governing figure: the largest constraint or late
+        # clock-to-output, the smallest early clock-to-output
+        set flat_figure  [figure $check $side $flat_slack]
+        set model_figure [figure $check $side $model_slack]
+        set sign [expr {$check eq "clock-to-output" && $side eq "min" ? -1 : 1}]
+        if {![dict exists $extreme $check] || $sign * $flat_figure > $sign * [lindex [dict get $extreme $check] 0]} {
+          dict set extreme $check [list $flat_figure $model_figure]
+        }
+        if {abs($difference) > $tolerance} {
+          lappend failures [format "%s %s %s at %s: model %.1f ps from flat" \
+            $name $check [lindex [split $column _] 1] $at $difference]
+        }
       }
     }
+    if {!$ports} { lappend failures "no port in group $group" }
+    foreach check {setup hold clock-to-output} {
+      if {![dict exists $worst $check]} continue
+      lassign [dict get $worst $check] difference name
+      lassign [dict get $extreme $check] flat_figure model_figure
+      lappend rows [format "%-15s %-8s %5d  %-16s %9.1f %9.1f %9.2f  %s" \
+        $group $at $ports $check $flat_figure $model_figure $difference $name]
+    }
+    if {$direction eq "output" && $group ne "scan_ out" && ![dict exists $worst clock-to-output]} {
+      lappend failures "group $group has no timed clock-to-output at $at"
+    }
+    if {$direction eq "input" && $group ne "scan_ in" && ![dict exists $worst setup]} {
+      lappend failures "group $group has no timed setup"
+    }
   }
-  if {!$ports} { lappend failures "no port in group $group" }
-  foreach check {setup hold clock-to-output} {
-    if {![dict exists $worst $check]} continue
-    lassign [dict get $worst $check] difference name
-    lassign [dict get $extreme $check] flat_figure model_figure
-    lappend rows [format "%-15s %5d  %-16s %9.1f %9.1f %9.2f  %s" \
-      $group $ports $check $flat_figure $model_figure $difference $name]
+  foreach name [dict keys $flat_slacks] {
+    set direction [lindex [dict get $flat_slacks $name] 0]
+    if {![dict exists $seen $name] && ($direction eq "output" || $label eq "sdc")} {
+      lappend failures "port $name is in no group"
+    }
   }
-  if {$direction eq "output" && $group ne "scan_ out" && ![dict exists $worst clock-to-output]} {
-    lappend failures "group $group has no timed clock-to-output"
-  }
-  if {$direction eq "input" && $group ne "scan_ in" && ![dict exists $worst setup]} {
-    lappend failures "group $group has no timed setup"
-  }
-}
-foreach name [dict keys $flat] {
-  if {![dict exists $seen $name]} { lappend failures "port $name is in no group" }
 }
 
 # Clock pin load
@@ -279,7 +304,7 @@ if {![finite $model_clock] || abs($model_clock - $flat_clock) > 0.01 * $flat_clo
 
 puts "Timing model against flat timing, $corner, [file tail $model]"
 puts ""
-puts [format "%-15s %5s  %-16s %9s %9s %9s  %s" group ports check "flat ps" "model ps" "diff ps" "port of largest difference"]
+puts [format "%-15s %-8s %5s  %-16s %9s %9s %9s  %s" group load ports check "flat ps" "model ps" "diff ps" "port of largest difference"]
 puts [join $rows \n]
 puts ""
 puts [format "clk capacitance: model %.2f fF, flat %.2f fF" $model_clock $flat_clock]

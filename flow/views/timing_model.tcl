@@ -35,26 +35,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # the port delays and the uncertainty at zero: a setup constraint is then
 # the period less the setup slack, a hold constraint the negated hold slack,
 # and a clock-to-output the period less the setup slack (late) or the hold
-# slack (early). Each output is timed at the load that the mode's SDC gives
-# it, and each of its tables is then moved onto the flat figure at that
-# load, so that the model leaves out no part of the output wire there. (At
-# one load of 5 fF for all outputs, the 10 fF of the shift mode put
-# uop_valid[0]'s clock-to-output 2.5 ps off at SS and 3.2 ps at FF in run
-# 11.) The loads are read from the SDC's set_load lines, the last one for a
-# port counting.
-set output_loads {}
-set channel [open $::env(VIEW_SDC)]
-foreach line [split [read $channel] \n] {
-  if {![regexp {^\s*set_load\s+(\S+)\s+\[(.*)\]\s*$} $line -> value query]} continue
-  foreach port [eval $query] {
-    dict set output_loads [get_full_name $port] $value
-  }
-}
-close $channel
-if {![dict size $output_loads]} { error "no set_load in $::env(VIEW_SDC)" }
-foreach port [all_outputs] {
-  if {![dict exists $output_loads [get_full_name $port]]} { error "[get_full_name $port] has no load in the SDC" }
-}
+# slack (early).
+source [file dirname [info script]]/loads.tcl
 set_input_delay  0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]
 set_clock_uncertainty 0 [get_clocks clk]
@@ -64,19 +46,43 @@ proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
+# The SDC's loads must be table points, where the model is exact.
+set channel [open $::env(VIEW_SDC)]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_load\s+(\S+)\s} $line -> value] && [lsearch -real $output_load_index $value] < 0} {
+    error "SDC load $value fF is not a table point of $output_load_index"
+  }
+}
+close $channel
+
 set flat {}
-foreach port [get_ports *] {
+foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {$name eq "clk" || [[$block findBTerm $name] getSigType] in {POWER GROUND}} continue
   foreach edge {rise fall} {
     set setup [get_property $port slack_max_$edge]
     set hold  [get_property $port slack_min_$edge]
-    if {[get_property $port direction] eq "input"} {
-      if {[finite $setup]} { dict set flat $name setup_rising $edge [expr {$period - $setup}] }
-      if {[finite $hold]}  { dict set flat $name hold_rising $edge [expr {-$hold}] }
-    } else {
-      set value [expr {$role eq "late" ? $period - $setup : $hold}]
-      if {[finite $value]} { dict set flat $name rising_edge $edge $value }
+    if {[finite $setup]} { dict set flat $name setup_rising $edge [expr {$period - $setup}] }
+    if {[finite $hold]}  { dict set flat $name hold_rising $edge [expr {-$hold}] }
+  }
+}
+
+# Output tables are timed flat at each of their points, with the output
+# wire's resistance in every figure. (With a table shifted onto the flat
+# figure at 5 fF, uop_valid[0] was 3.2 ps off at 10 fF in run 11.) OpenSTA
+# keeps the delays of a load set after timing until the parasitics are read
+# again, so the SPEF is read anew at every load.
+set outputs [all_outputs]
+foreach load $output_load_index {
+  set_load $load $outputs
+  read_spef $::env(VIEW_SPEF)
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set value [expr {$role eq "late" ? $period - [get_property $port slack_max_$edge] : [get_property $port slack_min_$edge]}]
+      if {![finite $value]} continue
+      set key rising_edge_$edge
+      set values [expr {[dict exists $flat $name $key] ? [dict get $flat $name $key] : {}}]
+      dict set flat $name $key [concat $values $value]
     }
   }
 }
@@ -137,16 +143,6 @@ proc numbers {text} {
   lmap value [split $text ,] { string trim $value }
 }
 
-# Linear in the load between the two index points around it, as STA reads
-# the table
-proc at_load {index values load} {
-  set at 0
-  while {$at < [llength $index] - 2 && [lindex $index [expr {$at + 1}]] < $load} { incr at }
-  lassign [lrange $index $at [expr {$at + 1}]] x0 x1
-  lassign [lrange $values $at [expr {$at + 1}]] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
-}
-
 proc joined {values} {
   join [lmap value $values { format %.5f $value }] ,
 }
@@ -156,7 +152,6 @@ set pin ""
 set direction ""
 set arc ""
 set table ""
-set index {}
 set skip 0
 set replaced 0
 foreach line $raw_lines {
@@ -178,8 +173,10 @@ foreach line $raw_lines {
     set line "${indent}capacitance : 0.0000;"
   } elseif {[regexp {^\s*timing_type : (\w+);} $line -> arc]} {
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table]} {
-  } elseif {[regexp {^\s*index_1\("([^"]+)"\);} $line -> values]} {
-    set index [numbers $values]
+  } elseif {[regexp {^(\s*)index_1\(} $line -> indent]} {
+    if {$arc eq "rising_edge" && $table in {cell_rise cell_fall}} {
+      set line "${indent}index_1(\"[joined $output_load_index]\");"
+    }
   } elseif {[regexp {^(\s*)values\("([^"]+)"\);} $line -> indent values]} {
     set edge [dict get {cell_rise rise cell_fall fall rise_constraint rise fall_constraint fall \
       rise_transition - fall_transition -} $table]
@@ -191,9 +188,9 @@ foreach line $raw_lines {
           set values [list [dict get $flat $pin $arc $edge]]
         }
         rising_edge {
-          if {![dict exists $flat $pin $arc $edge]} { error "$pin has a $arc arc and no flat $edge figure" }
-          set shift [expr {[dict get $flat $pin $arc $edge] - [at_load $index $values [dict get $output_loads $pin]]}]
-          set values [lmap value $values { expr {$value + $shift} }]
+          if {![dict exists $flat $pin ${arc}_$edge]} { error "$pin has a $arc arc and no flat $edge figure" }
+          set values [dict get $flat $pin ${arc}_$edge]
+          if {[llength $values] != [llength $output_load_index]} { error "$pin is untimed at some load" }
         }
         min_clock_tree_path - max_clock_tree_path {
           if {![dict exists $latency $arc,$edge]} { error "no register latency for $arc" }

@@ -61,7 +61,7 @@ run() {
 # leaves out
 shift_table rob_flush_valid setup_rising rise_constraint -17 "$views/vdu_func_SS.lib" > "$work/ocv.lib"
 run ocv "$work/ocv.lib" SS
-expect ocv "rob_flush_valid setup rise: model 17.0 ps from flat"
+expect ocv "rob_flush_valid setup rise at SDC load: model 17.0 ps from flat"
 
 # The fast view with the slow corner's clock-to-output
 run corner "$views/vdu_func_SS.lib" FF
@@ -85,7 +85,7 @@ expect arc "disp_valid\[0\] hold"
 # Clock-to-output of csr_drained 25 ps late, the driving cell on clk
 shift_table csr_drained rising_edge cell_rise 25 "$views/vdu_func_SS.lib" > "$work/driver.lib"
 run driver "$work/driver.lib" SS
-expect driver "csr_drained clock-to-output rise: model -25.0 ps from flat"
+expect driver "csr_drained clock-to-output rise at SDC load: model -25.0 ps from flat"
 
 # Clock pin load doubled
 awk '/pin\("clk"\)/ { inside = 1 }
@@ -94,7 +94,27 @@ awk '/pin\("clk"\)/ { inside = 1 }
 run clock "$work/clock.lib" SS
 expect clock "clk capacitance"
 
-for name in ocv arc driver clock; do
+# uop_valid[0]'s rising table written at its SDC load only, as when each
+# table was shifted onto one flat figure
+awk '$0 ~ /pin\("uop_valid\[0\]"\)/ { inside = 1 }
+     inside && /cell_rise\(/ { found = 1 }
+     found && /values\(/ {
+       split($0, parts, "\"")
+       count = split(parts[2], values, ",")
+       line = ""
+       for (i = 1; i <= count; i++) line = line (i > 1 ? "," : "") values[3]
+       sub(/values\(".*"\)/, "values(\"" line "\")")
+       found = 0; inside = 0
+     }
+     { print }' "$views/vdu_func_SS.lib" > "$work/range.lib"
+run range "$work/range.lib" SS
+expect range "uop_valid\[0\] clock-to-output rise at 20 fF"
+if grep -q "^FAIL  uop_valid\[0\] .* at SDC load" "$work/range.log"; then
+  echo "the range fault also moved uop_valid[0] at its SDC load"
+  failures=$((failures + 1))
+fi
+
+for name in ocv arc driver clock range; do
   if cmp -s "$views/vdu_func_SS.lib" "$work/$name.lib" || cmp -s "$views/vdu_func_FF.lib" "$work/$name.lib"; then
     echo "no damage made for $name"
     failures=$((failures + 1))
