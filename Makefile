@@ -238,10 +238,11 @@ bank-slack-final: $(BUILD)/final.odb
 # Worst drop per tile over the macro rows, at the SS supply that the IR
 # analysis runs at (signoff/vdu.toml)
 IR_SUPPLY ?= 0.63
+IR_OUT    ?= build/ir_tiles
 
 ir-tiles:
-	@mkdir -p build/ir_tiles
-	python3 scripts/ir_tiles.py $(SIGNOFF_OUT)/ir $(IR_SUPPLY) build/ir_tiles/ir_tiles.rst
+	@mkdir -p $(IR_OUT)
+	python3 scripts/ir_tiles.py $(SIGNOFF_OUT)/ir $(IR_SUPPLY) $(IR_OUT)/ir_tiles.rst
 
 test-ir-tiles:
 	python3 tests/cases/ir_tiles_faults.py
@@ -249,12 +250,12 @@ test-ir-tiles:
 # Drop of each tile's worst node split by layer, from the network and
 # currents of the sign-off IR run
 ir-layers:
-	@mkdir -p build/ir_tiles
+	@mkdir -p $(IR_OUT)
 	for net in VDD VSS; do \
-	  IR_RUN=$(SIGNOFF_OUT) IR_NET=$$net IR_SPICE=build/ir_tiles/$$net.sp \
+	  IR_RUN=$(SIGNOFF_OUT) IR_NET=$$net IR_SPICE=$(IR_OUT)/$$net.sp \
 	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/ir_network.tcl || exit 1; \
 	done
-	python3 scripts/ir_layers.py $(SIGNOFF_OUT)/ir build/ir_tiles $(IR_SUPPLY) build/ir_tiles/ir_layers.rst
+	python3 scripts/ir_layers.py $(SIGNOFF_OUT)/ir $(IR_OUT) $(IR_SUPPLY) $(IR_OUT)/ir_layers.rst
 
 # Router markers by rule, layer, region, cell and pin, for the run record
 route-markers: $(BUILD)/route.odb

@@ -112,6 +112,26 @@ a rebuilt GDS or SPEF has the same content and another checksum.
    ``vdu_shift_FF.lib``   7550eff860f8e2d8e47b8aff4abc0095b1eee7fec8df7db2b2b7e82c31b31c28
    =====================  ================================================================
 
+The hand-off SDCs and the timing models were rewritten after the release,
+on the same final database, at commit ae85974: each SDC now holds resolved
+plain commands with one budget reference register, and each model's
+clock-to-output tables are timed flat at 0.5 to 20 fF (integration notes,
+section 9). The abstract, netlist, GDS and SPEF did not change. The
+rewritten files, committed and rebuilt alike, have these checksums.
+
+.. table:: Views rewritten at commit ae85974
+
+   =====================  ================================================================
+   file                   SHA-256
+   =====================  ================================================================
+   ``vdu_func.sdc``       945d65446164b62b52d995b36f19810475cd8fe20bc9cde835dbb393ed217664
+   ``vdu_shift.sdc``      9518e3d4f838dc2a1cd690459f559125a40976b8398ce21a353980a172606da2
+   ``vdu_func_SS.lib``    4bfd9fbae1ee20b1d4a50302d62ddabe54ecac39cf8de3ab0c3ea28b4e3fb0a9
+   ``vdu_func_FF.lib``    fac6061fa9d0f007830b82ff418089e06747c6048afb4267d3ac871fb6fc6297
+   ``vdu_shift_SS.lib``   a2d0f167b8a8f0124cd0b0cc6f8515f48afde50a5f85d99304fdaa8405dd48fd
+   ``vdu_shift_FF.lib``   2465ef913b0caea14dd98cd5df841f54fe5a3ba28e61e8f6cccdf7f49f01ffe0
+   =====================  ================================================================
+
 The pin order of each edge is the committed table ``flow/pin_order.txt``,
 which the pin stage reads and ``check_abstract.tcl`` compares with the
 abstract. The view checks passed on these files: ``check_abstract.tcl``

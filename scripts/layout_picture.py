@@ -1,5 +1,5 @@
 # ==========================================================================
-# layout_picture.py  PNG of a placed database from its box list
+# layout_picture.py  PNG of a database or a window of it from its box list
 # ==========================================================================
 
 import struct
@@ -15,8 +15,16 @@ COLOURS = {
     "M9": (200, 0, 200),
     "keepout": (230, 40, 40),
     "pin": (0, 160, 0),
+    "eco": (230, 40, 40),
+    "M1": (120, 120, 120),
+    "M2": (0, 150, 200),
+    "M3": (0, 170, 60),
+    "M4": (230, 160, 0),
+    "M5": (170, 0, 200),
+    "M6": (120, 60, 0),
+    "M7": (0, 0, 0),
 }
-ORDER = ["cell", "tap", "flop", "macro", "M8", "M9", "keepout", "pin"]
+ORDER = ["cell", "tap", "flop", "macro", "eco", "M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "keepout", "pin"]
 DBU = 1000.0
 
 
@@ -36,13 +44,16 @@ def main():
     height = int((die[3] - die[1]) / DBU * scale) + 1
     image = [[(255, 255, 255)] * width for _ in range(height)]
 
-    # Grid straps are drawn translucent, the keep-out as an outline
+    # Grid straps and signal wires are drawn translucent, the keep-out as an
+    # outline. A window's boxes count from its lower left corner.
     for kind in ORDER:
         colour = COLOURS[kind]
         for row in rows[1:]:
             if row[0] != kind:
                 continue
             x0, y0, x1, y1 = (int(value) for value in row[1:])
+            x0, x1 = x0 - die[0], x1 - die[0]
+            y0, y1 = y0 - die[1], y1 - die[1]
             left = int(x0 / DBU * scale)
             right = max(left + 1, int(x1 / DBU * scale))
             bottom = int(y0 / DBU * scale)
@@ -52,7 +63,7 @@ def main():
                 for x in range(max(0, left), min(width, right)):
                     if kind == "keepout" and bottom + 1 < y < top - 2 and left + 1 < x < right - 2:
                         continue
-                    if kind in ("M8", "M9"):
+                    if kind.startswith("M"):
                         old = line[x]
                         line[x] = tuple(int(0.35 * colour[i] + 0.65 * old[i]) for i in range(3))
                     else:

@@ -87,7 +87,8 @@ final database and netlist (`make checks-final`, `make check-views`).
 | `scripts/ir_network.tcl`, `scripts/ir_layers.py` | each tile's worst drop split by layer, from the network and currents of the sign-off IR run | M8 and M4 carry the largest shares (`runs/11-closure.rst`) |
 | `scripts/route_markers.tcl` | router markers by rule, layer, region, cell and pin | run 09's first pass: 16,811 markers (`runs/10-pin-order.rst`); run 11's router left none |
 | `scripts/check_abstract.tcl` | abstract LEF against the database: pins on their edge, layer and position in the pin order table, keep-out free of obstruction on M1 to M5 | pass |
-| `scripts/check_timing_model.tcl` | Liberty models against flat timing on extracted parasitics, within 2 ps, per port group, mode and corner | pass in both modes at SS and FF |
+| `scripts/check_timing_model.tcl` | Liberty models against flat timing on extracted parasitics, within 2 ps, per port group, mode and corner; every output at its SDC load and at 0.5 and 20 fF, the ends of the stated load range | pass in both modes at SS and FF |
+| `flow/views/check_sdc.tcl` | each hand-off SDC alone in plain `sta` with the netlist, the kit's Liberty and the SPEF: no `source`, no warning or error from `read_sdc`, every port timed or held by case analysis | pass in `func` and `shift` (1,025 ports timed) |
 | `flow/pins.tcl` | stops on a port missing from the pin order table, listed twice or unknown, and on a pin out of order | pass |
 | `flow/eco.tcl` with `flow/wires.tcl` | stops if any net's wire differs after the flavour swaps | pass (62,530 routed nets unchanged); `make test-eco-wires` sees a destroyed wire named |
 
@@ -122,8 +123,9 @@ floorplan, dequeue-stage and scan shift checks on the placed database and
 netlist, and the fault cases of every own check that reads the placed
 database or no database. From a clean checkout of 292a84b, with an empty
 HOME and beside a sign-off run, `.ci/run` took 26 minutes 48 seconds. The fault cases of the
-abstract, timing model and ECO wire checks need the routed block: `make
-test-abstract test-timing-model test-eco-wires` runs them. The layout stops on an
+abstract, timing model, view SDC and ECO wire checks need the routed block:
+`make test-abstract test-timing-model test-views-sdc test-eco-wires` runs
+them. The layout stops on an
 unconnected supply (`check_power_grid` in the grid stage) and on an illegal
 placement (`check_placement`), and the early sign-off run fails on an
 unconstrained endpoint or a constraint that matches nothing.
@@ -150,7 +152,7 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make bank-slack` | per-bank read-path slack table of the final database (`bank-slack-final` with the sign-off SPEFs) |
 | `make ir-tiles` | worst static drop per tile over the macro rows, from the sign-off run's IR files (`ir-layers` splits it by layer) |
 | `make route-markers` | the router's markers by rule, region and cell |
-| `make views` | GDS, netlist, SPEF per corner, integration SDC per mode, abstract LEF and Liberty per mode and corner in `build/vdu/views/` (`check-views` compares them with the database and flat timing); the abstract and the models are also committed in `views/` |
+| `make views` | GDS, netlist, SPEF per corner, hand-off SDC per mode in plain commands with a resolved budget reference (`flow/views/sdc.tcl`), abstract LEF and Liberty per mode and corner in `build/vdu/views/` (`check-views` compares them with the database and flat timing and reads each SDC alone in `sta`); the abstract and the models are also committed in `views/` |
 | `make picture` | layout picture of a stage's database (`PICTURE=groute`, `PICTURE=final`) |
 
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
