@@ -58,3 +58,55 @@ $(ECO1)/final.odb: $(ECO1)/eco1.odb flow/final.tcl flow/load.tcl flow/def_paths.
 $(ECO1)/final.v $(ECO1)/final.gds: $(ECO1)/final.odb
 
 eco1-layout: $(ECO1)/final.odb
+
+# --------------------------------------------------------------------------
+# Views, sign-off and the project's own checks
+# --------------------------------------------------------------------------
+
+ECO1_SIGNOFF = build/signoff/vdu_eco1
+
+.PHONY: eco1-picture eco1-views signoff-eco1 eco1-checks eco1-check-final eco1-fourstate eco1-scan-shift \
+        eco1-dequeue eco1-bank-slack eco1-ir-tiles eco1-ir-layers
+
+# The views of the ECO's final database, by the rules of release 1.0
+eco1-views: $(ECO1)/final.odb
+	$(MAKE) views VIEW_BUILD=$(ECO1)
+
+# Release 1.0's database is rebuilt if its inputs changed, then the ECO,
+# its synthesis and views, the whole sign-off run and the own checks
+signoff-eco1: $(ECO1)/final.odb eco1-synth eco1-views
+	signoff run signoff/vdu_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS); \
+	  status=$$?; $(MAKE) -k eco1-checks || status=1; exit $$status
+
+eco1-checks: eco1-check-final eco1-fourstate eco1-scan-shift eco1-dequeue eco1-bank-slack eco1-ir-tiles eco1-ir-layers
+
+eco1-check-final: $(ECO1)/final.odb
+	CHECK_FLOORPLAN_DB=$(BUILD)/scan.odb CHECK_PLACED_DB=$(ECO1)/final.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The four-state simulation applies a patch to its own copy of rtl/, here
+# ECO 1's RTL patch.
+eco1-fourstate:
+	FOURSTATE_WORK=$(ECO1)/checks/fourstate scripts/fourstate.sh eco/eco1/rtl.patch
+
+eco1-scan-shift: $(ECO1)/final.odb
+	scripts/scan_shift.sh $(ECO1)/final.v
+
+eco1-dequeue: $(ECO1)/final.odb
+	DEQUEUE_DB=$(ECO1)/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/dequeue_stages.tcl
+
+eco1-bank-slack: $(ECO1)/final.odb
+	$(MAKE) bank-slack BANK_SLACK_DB=$(ECO1)/final.odb BANK_SLACK_OUT=$(ECO1)/checks/bank_slack \
+	  BANK_SLACK_SPEF_SLOW=$(ECO1_SIGNOFF)/parasitics/SS.spef BANK_SLACK_SPEF_FAST=$(ECO1_SIGNOFF)/parasitics/FF.spef
+
+eco1-ir-tiles:
+	$(MAKE) ir-tiles SIGNOFF_OUT=$(ECO1_SIGNOFF) IR_OUT=$(ECO1)/checks/ir_tiles
+
+eco1-ir-layers:
+	$(MAKE) ir-layers SIGNOFF_OUT=$(ECO1_SIGNOFF) IR_OUT=$(ECO1)/checks/ir_tiles
+
+# Picture of the change: the new cells and their wires in a window
+eco1-picture: $(ECO1)/final.odb
+	PICTURE_DB=$(ECO1)/final.odb PICTURE_BOXES=$(ECO1)/window.boxes PICTURE_PREFIX=eco1_ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_window.tcl
+	python3 scripts/layout_picture.py $(ECO1)/window.boxes $(ECO1)/window.png 24.0

@@ -2,16 +2,20 @@
 # views.mk  Hand-off views of the final database and their checks
 # ==========================================================================
 
-VIEWS        = $(BUILD)/views
+# The views of another final database, such as an ECO's, come with
+# VIEW_BUILD set to its folder.
+VIEW_BUILD  ?= $(BUILD)
+VIEWS        = $(VIEW_BUILD)/views
+VIEW_LOGS    = $(VIEW_BUILD)/logs
 VIEW_MODES   = func shift
 VIEW_CORNERS = SS FF
 VIEW_LIBS    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/vdu_$(mode)_$(corner).lib))
 VIEW_FILES   = $(VIEWS)/vdu.gds $(VIEWS)/vdu.v $(VIEWS)/vdu.lef \
                $(VIEWS)/vdu_SS.spef $(VIEWS)/vdu_FF.spef \
                $(foreach mode,$(VIEW_MODES),$(VIEWS)/vdu_$(mode).sdc) $(VIEW_LIBS)
-VIEW_CHECKS  = $(BUILD)/views_check
-VIEW_ARRIVAL = $(BUILD)/views_arrival
-VIEW_SCRATCH = LIBERTY_SCRATCH=$(BUILD)/views_liberty
+VIEW_CHECKS  = $(VIEW_BUILD)/views_check
+VIEW_ARRIVAL = $(VIEW_BUILD)/views_arrival
+VIEW_SCRATCH = LIBERTY_SCRATCH=$(VIEW_BUILD)/views_liberty
 
 .PHONY: views check-views check-abstract check-timing-model check-views-sdc \
         test-abstract test-timing-model test-views-sdc
@@ -22,23 +26,23 @@ views: $(VIEW_FILES)
 # GDS, netlist and parasitics
 # --------------------------------------------------------------------------
 
-$(BUILD)/final.gds: $(BUILD)/final.odb
+$(VIEW_BUILD)/final.gds: $(VIEW_BUILD)/final.odb
 
-$(VIEWS)/vdu.gds: $(BUILD)/final.gds
+$(VIEWS)/vdu.gds: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/vdu.v: $(BUILD)/final.v
+$(VIEWS)/vdu.v: $(VIEW_BUILD)/final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # Sign-off's extraction: the platform's rules and via resistances. ASAP7
 # has one RC set, so SS and FF take the same parasitics.
-$(VIEWS)/vdu_SS.spef: $(BUILD)/final.odb flow/views/spef.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(STAGE_ENV) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$@ \
+$(VIEWS)/vdu_SS.spef: $(VIEW_BUILD)/final.odb flow/views/spef.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(STAGE_ENV) VIEW_DB=$(VIEW_BUILD)/final.odb VIEW_SPEF=$@ \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/spef.tcl \
-	  > $(LOGS)/views_spef.log 2>&1 || (tail -20 $(LOGS)/views_spef.log; exit 1)
+	  > $(VIEW_LOGS)/views_spef.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_spef.log; exit 1)
 
 $(VIEWS)/vdu_FF.spef: $(VIEWS)/vdu_SS.spef
 	cp $< $@
@@ -49,13 +53,13 @@ $(VIEWS)/vdu_FF.spef: $(VIEWS)/vdu_SS.spef
 
 # Clock arrival at every register, one session a mode and corner
 define view_arrival
-$(VIEW_ARRIVAL)/$(1)_$(2).tsv: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+$(VIEW_ARRIVAL)/$(1)_$(2).tsv: $(VIEW_BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
   flow/views/arrival.tcl flow/views/libraries.tcl
-	@mkdir -p $(VIEW_ARRIVAL) $(LOGS)
-	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
+	@mkdir -p $(VIEW_ARRIVAL) $(VIEW_LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(VIEW_BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
 	  VIEW_SDC=constraints/vdu_$(1)_integration.sdc VIEW_CORNER=$(2) VIEW_ARRIVAL=$$@ \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/arrival.tcl \
-	  > $(LOGS)/views_arrival_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/views_arrival_$(1)_$(2).log; exit 1)
+	  > $(VIEW_LOGS)/views_arrival_$(1)_$(2).log 2>&1 || (tail -20 $(VIEW_LOGS)/views_arrival_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrival,$(mode),$(corner)))))
 
@@ -63,28 +67,28 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # reference resolved, so that it reads alone in any STA tool
 $(VIEWS)/vdu_%.sdc: $(VIEW_ARRIVAL)/%_SS.tsv $(VIEW_ARRIVAL)/%_FF.tsv constraints/vdu_%_integration.sdc \
   flow/views/sdc.tcl flow/views/libraries.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_MODE=$* \
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(VIEW_BUILD)/final.odb VIEW_MODE=$* \
 	  VIEW_SDC=constraints/vdu_$*_integration.sdc VIEW_SDC_OUT=$@ \
 	  VIEW_ARRIVAL_SS=$(VIEW_ARRIVAL)/$*_SS.tsv VIEW_ARRIVAL_FF=$(VIEW_ARRIVAL)/$*_FF.tsv \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/sdc.tcl \
-	  > $(LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
+	  > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_sdc_$*.log; exit 1)
 
-$(VIEWS)/vdu.lef: $(BUILD)/final.odb flow/views/abstract.tcl
-	@mkdir -p $(VIEWS) $(LOGS)
-	$(STAGE_ENV) VIEW_DB=$(BUILD)/final.odb VIEW_LEF=$@ \
+$(VIEWS)/vdu.lef: $(VIEW_BUILD)/final.odb flow/views/abstract.tcl
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(STAGE_ENV) VIEW_DB=$(VIEW_BUILD)/final.odb VIEW_LEF=$@ \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/abstract.tcl \
-	  > $(LOGS)/views_abstract.log 2>&1 || (tail -20 $(LOGS)/views_abstract.log; exit 1)
+	  > $(VIEW_LOGS)/views_abstract.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_abstract.log; exit 1)
 
 # view_lib(mode, corner): one session each
 define view_lib
-$(VIEWS)/vdu_$(1)_$(2).lib: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+$(VIEWS)/vdu_$(1)_$(2).lib: $(VIEW_BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
   flow/views/timing_model.tcl flow/views/libraries.tcl flow/views/loads.tcl
-	@mkdir -p $(LOGS)
-	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
+	@mkdir -p $(VIEW_LOGS)
+	$(STAGE_ENV) $(VIEW_SCRATCH) VIEW_DB=$(VIEW_BUILD)/final.odb VIEW_SPEF=$(VIEWS)/vdu_$(2).spef \
 	  VIEW_SDC=constraints/vdu_$(1)_integration.sdc VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/timing_model.tcl \
-	  > $(LOGS)/views_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/views_$(1)_$(2).log; exit 1)
+	  > $(VIEW_LOGS)/views_$(1)_$(2).log 2>&1 || (tail -20 $(VIEW_LOGS)/views_$(1)_$(2).log; exit 1)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib,$(mode),$(corner)))))
 
@@ -95,16 +99,16 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 check-views: check-abstract check-timing-model check-views-sdc
 
 check-abstract: $(VIEWS)/vdu.lef
-	ABSTRACT_DB=$(BUILD)/final.odb ABSTRACT_LEF=$(VIEWS)/vdu.lef \
+	ABSTRACT_DB=$(VIEW_BUILD)/final.odb ABSTRACT_LEF=$(VIEWS)/vdu.lef \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_abstract.tcl
 
 # Flat timing of the routed block, one table a mode and corner
 define flat_table
-$(VIEW_CHECKS)/flat_$(1)_$(2).tsv: $(BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
+$(VIEW_CHECKS)/flat_$(1)_$(2).tsv: $(VIEW_BUILD)/final.odb $(VIEWS)/vdu_$(2).spef constraints/vdu_$(1)_integration.sdc \
   scripts/check_timing_model.tcl flow/views/libraries.tcl flow/views/loads.tcl
 	@mkdir -p $(VIEW_CHECKS)
 	$(STAGE_ENV) $(VIEW_SCRATCH) TIMING_MODEL_PART=flat TIMING_MODEL_CORNER=$(2) TIMING_MODEL_TABLE=$$@ \
-	  TIMING_MODEL_DB=$(BUILD)/final.odb TIMING_MODEL_SPEF=$(VIEWS)/vdu_$(2).spef \
+	  TIMING_MODEL_DB=$(VIEW_BUILD)/final.odb TIMING_MODEL_SPEF=$(VIEWS)/vdu_$(2).spef \
 	  TIMING_MODEL_SDC=constraints/vdu_$(1)_integration.sdc \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_timing_model.tcl \
 	  > $(VIEW_CHECKS)/flat_$(1)_$(2).log 2>&1 || (tail -20 $(VIEW_CHECKS)/flat_$(1)_$(2).log; exit 1)
@@ -130,7 +134,7 @@ check-views-sdc-func: $(VIEWS)/vdu_func.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
 	$(VIEW_SDC_CHECK) CHECK_SDC=$(VIEWS)/vdu_func.sdc sta -no_init -no_splash -exit flow/views/check_sdc.tcl
 
 check-views-sdc-shift: $(VIEWS)/vdu_shift.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
-	$(VIEW_SDC_CHECK) CHECK_SDC=$(VIEWS)/vdu_shift.sdc CHECK_SEQ_DIR=$(BUILD)/views_liberty \
+	$(VIEW_SDC_CHECK) CHECK_SDC=$(VIEWS)/vdu_shift.sdc CHECK_SEQ_DIR=$(VIEW_BUILD)/views_liberty \
 	  sta -no_init -no_splash -exit flow/views/check_sdc.tcl
 
 check-views-sdc: check-views-sdc-func check-views-sdc-shift
@@ -139,7 +143,7 @@ check-views-sdc: check-views-sdc-func check-views-sdc-shift
 
 # Each check must fail on every damaged copy of its view.
 test-abstract: $(VIEWS)/vdu.lef
-	OPENROAD=$(OPENROAD) tests/cases/abstract_faults.sh $(BUILD)/final.odb $(VIEWS)/vdu.lef $(VIEW_CHECKS)/abstract_faults
+	OPENROAD=$(OPENROAD) tests/cases/abstract_faults.sh $(VIEW_BUILD)/final.odb $(VIEWS)/vdu.lef $(VIEW_CHECKS)/abstract_faults
 
 test-views-sdc: $(VIEWS)/vdu_func.sdc $(VIEWS)/vdu.v $(VIEWS)/vdu_SS.spef
 	$(VIEW_SDC_CHECK) tests/cases/view_sdc_faults.sh $(VIEWS)/vdu_func.sdc $(VIEW_CHECKS)/view_sdc_faults

@@ -24,7 +24,7 @@ COLOURS = {
     "M6": (120, 60, 0),
     "M7": (0, 0, 0),
 }
-ORDER = ["cell", "tap", "flop", "macro", "eco", "M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "keepout", "pin"]
+ORDER = ["cell", "tap", "flop", "macro", "M1", "M2", "M3", "M4", "M5", "M6", "M7", "eco", "M8", "M9", "keepout", "pin"]
 DBU = 1000.0
 
 
@@ -44,8 +44,8 @@ def main():
     height = int((die[3] - die[1]) / DBU * scale) + 1
     image = [[(255, 255, 255)] * width for _ in range(height)]
 
-    # Grid straps and signal wires are drawn translucent, the keep-out as an
-    # outline. A window's boxes count from its lower left corner.
+    # Grid straps are drawn translucent, the keep-out as an outline. A
+    # window's boxes count from its lower left corner.
     for kind in ORDER:
         colour = COLOURS[kind]
         for row in rows[1:]:
@@ -63,7 +63,7 @@ def main():
                 for x in range(max(0, left), min(width, right)):
                     if kind == "keepout" and bottom + 1 < y < top - 2 and left + 1 < x < right - 2:
                         continue
-                    if kind.startswith("M"):
+                    if kind in ("M8", "M9"):
                         old = line[x]
                         line[x] = tuple(int(0.35 * colour[i] + 0.65 * old[i]) for i in range(3))
                     else:
