@@ -268,3 +268,8 @@ built     = "build/eco1/views/vdu.lef"
 [[rebuilt]]
 committed = "views/eco1/vdu_*.lib"
 built     = "build/eco1/views/vdu_*.lib"
+
+# The bench must see ECO 1's vm check undone in the patched copy
+[[fault]]
+patch = "tests/cases/eco1_vm_unchecked.patch"
+fails = "bench"
