@@ -286,7 +286,7 @@ dequeue-final: $(BUILD)/final.odb
 # Continuous integration: run with make -j2 ci
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-layout
+ci: ci-function ci-layout ci-eco1
 
 ci-function:
 	signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -304,6 +304,10 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) test-pin-order
 	$(MAKE) test-route-markers
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
+
+# ECO 1's bench, coverage and mutants on the patched copy
+ci-eco1: eco1-src
+	signoff run signoff/vdu_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
 
 clean-layout:
 	rm -f $(BUILD)/*.odb

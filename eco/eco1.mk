@@ -44,11 +44,10 @@ ECO1_ENV = VDU_BUILD=$(ECO1) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .PHONY: eco1-layout
 
-$(ECO1)/eco1.odb: $(BUILD)/final.odb $(BUILD)/route.spef eco/eco1/eco1.tcl flow/load.tcl flow/corners.tcl flow/wires.tcl constraints/vdu_func.sdc
-	@mkdir -p $(ECO1)/logs
-	$(ECO1_ENV) VDU_INPUT=$(BUILD)/final.odb VDU_OUTPUT=$@ ECO_SPEF=$(BUILD)/route.spef \
-	  $(OPENROAD) -threads 8 -no_init -no_splash -exit eco/eco1/eco1.tcl \
-	  > $(ECO1)/logs/eco1.log 2>&1 || (tail -20 $(ECO1)/logs/eco1.log; exit 1)
+$(ECO1)/eco1.odb: $(BUILD)/final.odb $(BUILD)/route.spef eco/eco1/layout.sh eco/eco1/eco1.tcl eco/eco1/route.tcl \
+  eco/eco1/check.tcl eco/eco1/finish.tcl eco/eco1/common.tcl flow/load.tcl flow/corners.tcl flow/wires.tcl \
+  constraints/vdu_func.sdc
+	$(ECO1_ENV) OPENROAD=$(OPENROAD) eco/eco1/layout.sh $(BUILD)/final.odb $(BUILD)/route.spef $@
 
 $(ECO1)/final.odb: $(ECO1)/eco1.odb flow/final.tcl flow/load.tcl flow/def_paths.py
 	$(ECO1_ENV) VDU_INPUT=$(ECO1)/eco1.odb VDU_OUTPUT=$@ \

@@ -7,6 +7,7 @@ source $flow/load.tcl
 set ::clock_tree_built 1
 source $flow/corners.tcl
 source $flow/wires.tcl
+source [file dirname [info script]]/common.tcl
 
 set reports $build/reports
 file mkdir $reports
@@ -22,9 +23,8 @@ file mkdir $reports
 # Start state
 # --------------------------------------------------------------------------
 
-set spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_corners eco1_before $reports
 
@@ -37,12 +37,6 @@ set wires_before [wire_signature $block]
 # --------------------------------------------------------------------------
 # Netlist queries
 # --------------------------------------------------------------------------
-
-# The timer's pin for a database instance and port
-proc sta_pin {inst port} {
-  set instance [sta::find_instance [string map {\\ {}} [$inst getName]]]
-  return [$instance find_pin $port]
-}
 
 proc is_register {inst} {
   set master [$inst getMaster]
@@ -144,17 +138,6 @@ proc net_support {net} {
 # --------------------------------------------------------------------------
 # Class registers and the nets that carry each slot's class into them
 # --------------------------------------------------------------------------
-
-# Entries 0 and 1 of the skid queue are the stage D slots, and each entry
-# holds the class in bits 23 to 26 of its predecode record.
-set class_registers {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  lappend class_registers [format {u_front.u_input.slot_record\[%d\]$_DFF_P_} [expr {23 + $bit}]]
-  lappend class_registers [format {u_front.u_input.slot_record\[%d\]$_DFF_P_} [expr {55 + $bit}]]
-  for {set entry 2} {$entry < 6} {incr entry} {
-    lappend class_registers [format {u_front.u_input.g_entry\[%d\].stored\[%d\]$_DFF_P_} $entry [expr {192 + $bit}]]
-  }
-}
 
 # A cut net depends on one slot's port registers alone and feeds logic that
 # also depends on something else. Every path from a slot's port registers
@@ -271,64 +254,7 @@ dict for {name slot} $::register_slot {
 unset_case_analysis $dispatch
 puts "eco1: forced values $forced"
 
-# --------------------------------------------------------------------------
-# Worst paths
-# --------------------------------------------------------------------------
-
-# Setup and hold at the class registers, the worst setup path of slot 1's
-# stage D registers (the slot-1 decode path, which stays one cycle) and the
-# worst of the block
-proc class_registers_d {} {
-  set pins {}
-  foreach name $::class_registers {
-    lappend pins [sta_pin [$::block findInst $name] D]
-  }
-  return $pins
-}
-
-proc slot1_registers {} {
-  set pins {}
-  foreach inst [$::block getInsts] {
-    if {[regexp {^u_front\.u_input\.slot_(record|insn)\\\[(\d+)\\\]} [$inst getName] -> field bit] && $bit >= 32} {
-      lappend pins [sta_pin $inst CLK]
-    }
-  }
-  return $pins
-}
-
-proc report_paths {stage} {
-  set class_d [class_registers_d]
-  set slot1 [slot1_registers]
-  set file $::reports/${stage}_paths.txt
-  report_checks -path_delay max -scenes slow -to $class_d -fields {slew cap fanout} -digits 1 > $file
-  report_checks -path_delay min -scenes fast -to $class_d -fields {slew cap fanout} -digits 1 >> $file
-  report_checks -path_delay max -scenes slow -from $slot1 -fields {slew cap fanout} -digits 1 >> $file
-  report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $file
-  set through {}
-  foreach inst [$::block getInsts] {
-    if {[string match eco1_* [$inst getName]]} { lappend through [sta_pin $inst Y] }
-  }
-  if {[llength $through]} {
-    report_checks -path_delay max -scenes slow -through $through -fields {slew cap fanout} -digits 1 >> $file
-    report_checks -path_delay min -scenes fast -through $through -fields {slew cap fanout} -digits 1 >> $file
-    foreach {label side scene} {"new gates, setup SS       " max slow "new gates, hold FF        " min fast} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -through $through] 0]
-      puts [format "%s: %s worst %7.1f ps, end %s" $stage $label [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-    }
-  }
-  foreach {label side scene from to} [list \
-      "class registers, setup SS" max slow {} $class_d \
-      "class registers, hold FF " min fast {} $class_d \
-      "slot-1 decode, setup SS  " max slow $slot1 {} \
-      "block, setup SS          " max slow {} {} \
-      "block, hold FF           " min fast {} {}] {
-    set args [list -path_delay $side -scenes $scene -group_path_count 1]
-    if {[llength $from]} { lappend args -from $from }
-    if {[llength $to]} { lappend args -to $to }
-    set path [lindex [find_timing_paths {*}$args] 0]
-    puts [format "%s: %s worst %7.1f ps, end %s" $stage $label [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
-  }
-}
+# Worst paths before the change
 report_paths eco1_before
 
 # --------------------------------------------------------------------------
@@ -490,133 +416,28 @@ foreach inst $added {
 }
 
 # --------------------------------------------------------------------------
-# Routing of the touched nets
+# Guides for the touched nets
 # --------------------------------------------------------------------------
 
-# Only the rewired nets and the new ones lose their wires. The global router
-# gives them guides, and the detailed router routes them beside the wires
-# of release 1.0.
+# Only the rewired nets and the new ones lose their wires, and the global
+# router gives them guides. The routing steps route them beside the wires
+# of release 1.0 (route.tcl).
 foreach name $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
 
-# The router also reroutes nets next to the ones it routes, and any net
-# whose wires it finds in a violation. So every other net's wire is copied
-# into special wiring, which the router keeps as fixed shapes, and detached
-# while it runs, and its route guides are set aside, since the router reads
-# a special net's guides as a net to route. Each wire and guide is attached
-# again afterwards, unchanged.
-proc hold_wires {block names_free} {
-  set held {}
-  set path [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $names_free [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    set itr [odb::new_dbWirePathItr]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $shape]} {
-        set box [odb::dbWirePathShape_shape_get $shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          lassign [$box getViaXY] x y
-          odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    odb::delete_dbWirePathItr $itr
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set held [$net getName] [list $wire $swire $guides]
-  }
-  return $held
-}
-
-proc release_wires {block held} {
-  dict for {name entry} $held {
-    lassign $entry wire swire guides
-    set net [$block findNet $name]
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-    foreach entry $guides {
-      lassign $entry layer via_layer box congested connected jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsConnectedToTerm $connected
-      $guide setIsJumper $jumper
-    }
-  }
-}
-
-set free {}
-foreach name $touched { dict set free $name 1 }
-foreach net [$block getNets] {
-  if {[string match eco1_* [$net getName]]} { dict set free [$net getName] 1 }
-}
-write_db [file rootname $::env(VDU_OUTPUT)]_placed.odb
-set held [hold_wires $block $free]
-puts "eco1: [dict size $held] wires held, [dict size $free] nets to route"
-
-# The router writes its pin access back for every cell, and crashed doing so
-# over the access points that the first route had stored. They are cleared
-# and found again.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] { $master clearPinAccess 0 }
-}
-
-set_thread_count 8
-detailed_route \
-  -output_drc $reports/eco1_route_drc.rpt \
-  -verbose 1
-release_wires $block $held
-
-# Every other net keeps its wire.
-set wires_after [wire_signature $block]
-set changed {}
-foreach name [compare_wires $wires_before $wires_after] {
-  if {[lsearch -exact $touched $name] < 0 && ![string match eco1_* $name]} { lappend changed $name }
-}
-if {[llength $changed]} {
-  error "eco1: [llength $changed] untouched nets' wires changed, such as [lrange $changed 0 4]"
-}
-set new_nets 0
-foreach net [$block getNets] {
-  if {[string match eco1_* [$net getName]]} { incr new_nets }
-}
-puts "eco1: [llength $touched] rewired and $new_nets new nets routed, [expr {[dict size $wires_before] - [llength $touched]}] wires unchanged"
-
+set output [file rootname $::env(VDU_OUTPUT)]
 write_db $::env(VDU_OUTPUT)
 
-# --------------------------------------------------------------------------
-# Reports on extracted parasitics
-# --------------------------------------------------------------------------
-
-# Extraction reorders the wires in memory, so it follows the write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef [file rootname $::env(VDU_OUTPUT)].spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+set channel [open ${output}_nets.txt w]
+puts $channel [join $touched \n]
+foreach net [$block getNets] {
+  if {[string match eco1_* [$net getName]]} { puts $channel [$net getName] }
 }
-report_corners eco1 $reports
-report_paths eco1
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco1_electrical.txt
-report_design_area
+close $channel
+
+set channel [open ${output}_wires.txt w]
+puts $channel $wires_before
+close $channel
