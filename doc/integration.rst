@@ -292,6 +292,17 @@ timing models are also committed in ``views/``, and sign-off's rebuilt
 check compares them with a fresh build. The GDS, netlist, SPEF and SDC are
 built only. Their checksums for run 11 are in the release notes.
 
+Release 1.1 is release 1.0 with ECO 1, whose views ``make eco1-views``
+builds by the same rules from the ECO's final database into
+``build/eco1/views/``. Its abstract and models are committed in
+``views/eco1/``. The abstract equals release 1.0's. Of the models' 4,104
+tables, 13 differ from release 1.0's by more than 0.5 ps at SS: the
+clock-to-output of ``scan_out[0]`` by up to 4.0 ps and the setup of
+``disp_insn[14]`` by up to 1.4 ps. No net of either path was rerouted. Both
+paths start or end at dispatch port registers beside the ECO's new wires,
+and the difference comes from the extraction of that area. The core's
+timing must be run again with release 1.1's models. Their checksums are in the release 1.1 notes.
+
 .. table:: Hand-off views
 
    +-------------------------+-----------------------------------------------------------------+
