@@ -28,7 +28,11 @@ configuration's ``[[rebuilt]]`` entries compare, and the release run read
 views that ``make views`` had written into the same build folder. From a
 clean checkout the same command then fails on ``rebuilt`` alone, with no
 ``build/vdu/views/vdu.lef``. ``make signoff`` now builds the views first,
-so a clean checkout gives the verdict of section 2. On these machines the
+so a clean checkout gives the verdict of section 2. With the rewritten
+views of section 3, ``make signoff SIGNOFF_JOBS=7 SIGNOFF_ARGS=--release``
+at commit 65cfa69 gave SIGNOFF PASS again (30 checks passed, rebuilt 5 of
+5, record 48 of 48) and every own check passed; that run used the build
+folder of run 11, not a clean checkout. On these machines the
 router takes 1 h 28 min to 3 h 20 min at 12 threads for the same wires, and
 a whole rebuild with ``make signoff SIGNOFF_JOBS=14`` about five hours.
 

@@ -154,17 +154,17 @@ database, at SS for setup and FF for hold (``build/eco1/reports``).
 
 .. table:: Worst paths before and after the ECO (ps)
 
-   ===========================================  ======  =====  ==============================================
-   paths                                        before  after  end point after
-   ===========================================  ======  =====  ==============================================
-   block, setup SS                              +7.5    +7.5   ``u_front.flush_kill_pos[8]`` D
-   block, hold FF                               +3.5    +3.6   ``u_front.u_history.u_hist_csr.write_reg_word[23]`` SI
-   class registers, setup SS                    +97.3   +97.4  ``u_front.u_input.g_entry[3].stored[193]`` D
-   class registers, hold FF                     +25.4   +25.4  ``u_front.u_input.g_entry[2].stored[194]`` D
-   slot-1 decode, setup SS                      +53.2   +53.0  ``u_front.u_tracker.g_version[17].u_bound_cg`` ENA
-   through the new gates, setup SS              n/a     +428.5 ``u_front.u_input.g_entry[3].stored[192]`` D
-   through the new gates, hold FF               n/a     +71.8  ``u_front.u_input.slot_record[57]`` D
-   ===========================================  ======  =====  ==============================================
+   ===========================================  ======  ======  ==============================================
+   paths                                        before  after   end point after
+   ===========================================  ======  ======  ==============================================
+   block, setup SS                              +7.5    +7.5    ``u_front.flush_kill_pos[8]`` D
+   block, hold FF                               +3.5    +3.6    ``u_front.u_history.u_hist_csr.write_reg_word[23]`` SI
+   class registers, setup SS                    +97.3   +97.4   ``u_front.u_input.g_entry[3].stored[193]`` D
+   class registers, hold FF                     +25.4   +25.4   ``u_front.u_input.g_entry[2].stored[194]`` D
+   slot-1 decode, setup SS                      +53.2   +53.0   ``u_front.u_tracker.g_version[17].u_bound_cg`` ENA
+   through the new gates, setup SS              n/a     +428.5  ``u_front.u_input.g_entry[3].stored[192]`` D
+   through the new gates, hold FF               n/a     +71.8   ``u_front.u_input.slot_record[57]`` D
+   ===========================================  ======  ======  ==============================================
 
 The slot-1 decode path starts at ``u_front.u_input.slot_record[48]`` and
 runs through 23 cells to the version's clock gate. Before and after, it
@@ -175,3 +175,87 @@ differently from the route stage's. The class registers' worst setup path
 comes from the cracker's free count through the entry multiplexers' select,
 not through the new gates, whose own worst path has 428.5 ps to spare. No
 flavour swap was needed.
+
+The bench sees the change
+=========================
+
+The ECO's bench (``eco/eco1/bench.patch``) was run once against release
+1.0's RTL and, by sign-off's gatesim check, against release 1.0's
+synthesized and final netlists, with a configuration that pointed at the
+release sources. The bench failed 3 of its 15 items and gatesim 6 of its
+24, on the same three runs on every netlist: ``test=illegal``, which holds
+the new reserved-encoding test, and ``test=random`` and ``test=reads``,
+whose random instructions also draw these encodings. The first miss of
+``test=illegal`` was the same on the RTL and on ``final.v``:
+
+.. code-block:: text
+
+   ERROR cycle 159: micro-op mismatch
+     got      tag 11 ver 2 idx 0/0 last 1 ill 0 str 0 ff 0 insn 40056b57 scalar fe5180f7a9377a6e hi 000
+     expected tag 11 ver 2 idx 0/0 last 1 ill 1 str 0 ff 0 insn 40056b57 scalar fe5180f7a9377a6e hi 000
+
+``40056b57`` is ``vmv.s.x`` with vm clear. That run used the bench before
+its versions test gained the section that holds each version as the
+oldest (below), which touches no decode rule; it was not repeated. The
+configuration's fault case (``tests/cases/eco1_vm_unchecked.patch``, the vm
+check undone in the patched copy) is caught by the bench in every whole
+sign-off run.
+
+The mutant run on the patched copy first left a survivor that release 1.0
+had not shown: bit 5 of version 27's stored queue boundary held at 0, which
+frees that version early. The versions test now holds each of the 32
+versions in turn as the oldest, behind one micro-op whose boundary has bit 5
+set, and catches it.
+
+Sign-off
+========
+
+``make signoff-eco1 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` ran the whole
+``signoff run`` of ``signoff/vdu_eco1.toml`` and the project's own checks on
+the ECO's database and netlist.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 200 s
+   PASS  equiv        6 of 6 items passed, 692 s
+   PASS  routing      5 of 5 items passed, 1237 s
+   PASS  faults       1 of 1 items passed, 857 s
+   N/A   record       46 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vdu_eco1: 31 passed; not applicable: antenna, levels, record
+
+.. table:: Sign-off figures, run 12 against run 11
+
+   ==================================  ==================  ==================
+   figure                              run 11 (1.0)        run 12 (1.1)
+   ==================================  ==================  ==================
+   setup slack, SS                     +7.5 ps             +7.5 ps
+   hold slack, FF / SS / TT            +3.5 / +21.1 /      +3.6 / +21.4 /
+                                       +9.2 ps             +9.5 ps
+   port skew                           34.2 ps             34.2 ps
+   clock slew at TT                    59.5 ps             59.5 ps
+   router and DRC markers              0                   0
+   IR drop VDD / VSS                   1.37% / 1.32%       1.37% / 1.32%
+   power in the workload window        132.2 mW            132.2 mW
+   placed cells                        61,018              61,054
+   wire                                699,582 um          699,809 um
+   vias                                704,201             704,718
+   cells added / moved / removed       n/a                 36 / 0 / 0
+   cells resized, nets rerouted        n/a                 0, 66
+   coverage (lines, branches)          100%, 100%          100%, 100%
+   mutants killed (all, control)       93.3%, 100%         96.7%, 100%
+   ==================================  ==================  ==================
+
+The frozen check found no change in ports, pins, pin order, outline, clock
+tree or placement against release 1.0's final database. Equivalence passed
+against the synthesis of the patched copy, and the rtl check against its
+Verilog. The one surviving mutant is release 1.0's equivalent one on bit
+124 of the south row's read data. The own checks all passed on the ECO's
+database and netlist (``make eco1-checks``): the floorplan check (SLVT
+9,760 of 61,054 cells, 16.0%), four-state simulation of the patched RTL,
+scan shift through all 16 chains of ``final.v``, four dequeue stages for
+every bank, the bank slack table and the IR tables (VDD 8.6 mV, VSS 8.3 mV
+at worst).
+
+Not run: DRC covered 60 of the die's 300 windows in the default draw only.
+The timing of the new gates and the slot-1 path above rests on the stage's
+own extraction; sign-off's extraction gave the same block figures.

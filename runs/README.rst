@@ -34,12 +34,16 @@ run 05 uses 4.
    10   317e65b  global route        +2.5       0               +3.2 FF  0         not run  12,925
    11   cf808a3  GDS, full route,    +7.5       0               +3.5 FF  0         0        12,915
                  ECO, sign-off
+   12   29daa8c  ECO 1 on run 11,    +7.5       0               +3.6 FF  0         0        12,918
+                 GDS, sign-off
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,
 ``03-trial-placement.rst``, ``05-clock-tree.rst``, ``06-first-pass.rst``,
 which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst``,
-``10-pin-order.rst`` and ``11-closure.rst``. Run 11's timing and DRC count
+``10-pin-order.rst``, ``11-closure.rst`` and ``12-eco1.rst``. Run 12 is the
+functional ECO on run 11's final database, with its figures from its own
+whole sign-off run. Run 11's timing and DRC count
 are the sign-off run's on extracted parasitics (DRC in 60 of 300 windows),
 its area is the routed design area, and its router ran at 12 threads.
 Run 09's timing and DRC count are the sign-off run's on extracted

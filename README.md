@@ -18,30 +18,53 @@ floorplanned around its micro-op queue crossbar.
 
 The RTL is frozen at commit 044e047, and the outline is fixed from it: die
 141.210 x 196.020 um (27,680 um2), core 136.890 x 191.700 um, with the
-monitor keep-out at 77.666, 88.209 um (specification section 8.1). Run 11
-took the block from synthesis to GDS with a full route and the ECO stage,
-at commit cf808a3. Its whole `signoff run` failed only on run 09's pending
-rows, under which nothing failed any more; with the pending list emptied,
-the release run gave **SIGNOFF PASS**: the block is signed off, and
-`signoff/pending` is empty. `runs/11-closure.rst` gives the run and
-`doc/release-1.0.rst` the release.
+monitor keep-out at 77.666, 88.209 um (specification section 8.1).
+
+There are two releases, both signed off:
+
+- **Release 1.0** is run 11: the block from synthesis to GDS with a full
+  route and the flavour-swap ECO stage, at commit cf808a3. `make signoff`
+  rebuilds it and runs `signoff/vdu.toml`, whose release run gives
+  **SIGNOFF PASS** (`runs/11-closure.rst`, `doc/release-1.0.rst`).
+- **Release 1.1** is release 1.0 with ECO 1 (run 12, commit 29daa8c): the
+  vm=0 forms that RVV 1.0 reserves for `vmv.x.s`, `vfmv.f.s`, `vmv.s.x`,
+  `vfmv.s.f` and `vcompress.vm` decode as illegal. 36 gates were added in
+  free sites of release 1.0's final database and 66 nets routed, with no
+  cell moved and every other wire kept. The RTL, model, bench and
+  interface changes are patches in `eco/eco1/`. `make signoff-eco1` runs
+  `signoff/vdu_eco1.toml`, which gives **SIGNOFF PASS**
+  (`runs/12-eco1.rst`, `doc/release-1.1.rst`).
+
+`signoff/pending` is empty.
 
 ## Targets
 
-The specification's targets are listed with the best measured result and the
-run or commit that gave it.
+The specification's targets are listed with the measured result of each
+release and the run and commit that gave it.
 
-| target | value | measured | from |
+| target | value | release 1.0 (run 11, cf808a3) | release 1.1 (run 12, 29daa8c) |
 |---|---|---|---|
-| core clock | 800 MHz, setup and hold met | setup +7.5 ps at SS, hold +3.5 ps at FF (func and shift), extracted | sign-off, run 11 (cf808a3) |
-| SLVT cells | at most 32% of cells | 16.0% of the final database's cells (9,760 of 61,018) | `check_floorplan` on the final database, run 11 (cf808a3) |
-| starting utilization | 46% | 45.97% at the frozen outline | `check_floorplan` on the final database, run 11 (cf808a3) |
-| static IR drop | 3% per rail | VDD 1.37% (8.6 mV), VSS 1.32% (8.3 mV), with 111.2 mW of macro power in the analysis | sign-off, run 11 (cf808a3) |
-| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank in the final netlist | sign-off bench and `dequeue_stages`, run 11 (cf808a3) |
-| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 | sign-off bench, run 11 (cf808a3) |
-| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes in the final database | `check_floorplan` on the final database, run 11 (cf808a3) |
+| core clock | 800 MHz, setup and hold met | setup +7.5 ps at SS, hold +3.5 ps at FF, extracted (sign-off) | setup +7.5 ps at SS, hold +3.6 ps at FF, extracted (sign-off) |
+| SLVT cells | at most 32% of cells | 16.0% (9,760 of 61,018), `check_floorplan` | 16.0% (9,760 of 61,054), `check_floorplan` |
+| starting utilization | 46% | 45.97% at the frozen outline, `check_floorplan` | 45.97%, `check_floorplan` |
+| static IR drop | 3% per rail | VDD 1.37% (8.6 mV), VSS 1.32% (8.3 mV), 111.2 mW of macro power (sign-off) | VDD 1.37%, VSS 1.32% (sign-off) |
+| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank (`dequeue_stages`) | the same on the ECO's RTL and netlist |
+| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 (sign-off bench) | 2.000 and 4.000 (sign-off bench) |
+| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes, `check_floorplan` | 0 cells, 0 shapes, `check_floorplan` |
+
+ECO 1's own targets, derived in `runs/12-eco1.rst` from the gate count of
+the change, are sign-off goals: 36 cells added (36), none moved, removed or
+resized (0, 0, 0), at most 66 nets rerouted (66).
 
 ## Sign-off
+
+Release 1.1's whole run (`make signoff-eco1 SIGNOFF_JOBS=14
+SIGNOFF_ARGS=--record`) gave SIGNOFF PASS with 31 checks passed, among
+them frozen (ports, pins, pin order, outline, clock tree and placement
+unchanged from release 1.0's final database), goals, rebuilt (`views/eco1/`)
+and faults, and antenna, levels and record not applicable (the run wrote
+its record). Its figures are in `runs/12-eco1.rst`; the rest of this
+section is release 1.0's.
 
 The project's sign-off is the machine's `signoff` command with
 `signoff/vdu.toml`. Run 11's final database (cf808a3) went through two
@@ -116,7 +139,8 @@ mean of the 512 `uop_data` output registers. Bank 4 is the farthest.
 
     make -j2 ci
 
-This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage`
+This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage`,
+the same for ECO 1's patched copy with `signoff/vdu_eco1.toml`
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
@@ -144,6 +168,9 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make eco` | clock slew, hold and setup repair on the route stage's extracted parasitics by threshold-flavour swaps, which leave every wire in place |
 | `make final` | fill, final database, DEF, netlist and GDS (streamed from a DEF whose short last segments stand as paths of their own, `flow/def_paths.py`) |
 | `make signoff` | everything above and the views, the whole `signoff run` and the project's own checks |
+| `make eco1-src` | ECO 1's patched copy of `rtl/`, `tb/`, `model/` and `doc/` in `build/eco1/src/` (`eco1-synth` synthesizes it) |
+| `make eco1-layout` | ECO 1 on release 1.0's final database (`eco/eco1/layout.sh`: change, routing rounds, wire comparison), fill, netlist and GDS in `build/eco1/` |
+| `make signoff-eco1` | release 1.0's database if its inputs changed, ECO 1, its synthesis and views (`eco1-views`), the whole `signoff run` of `signoff/vdu_eco1.toml` and the own checks (`eco1-checks`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan check on the placed database (`check-final` on the final one) |
 | `make fourstate` | four-state reset simulation in Icarus |
@@ -184,5 +211,6 @@ GNU make.
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | interface, specification, design review, integration notes and release notes |
 | `runs/` | table and records of the layout runs, and the recorded sign-off figures |
-| `views/` | abstract LEF and Liberty timing models of the signed-off database, written by `make views` |
+| `views/` | abstract LEF and Liberty timing models of release 1.0, written by `make views`, and of release 1.1 in `views/eco1/` (`make eco1-views`) |
+| `eco/` | ECO 1: its patches to the release 1.0 sources, its layout scripts and its make rules |
 | `tests/cases/` | damaged inputs for each of the project's own checks |
