@@ -145,8 +145,7 @@ and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
 netlist, and the fault cases of every own check that reads the placed
-database or no database. From a clean checkout of 292a84b, with an empty
-HOME and beside a sign-off run, `.ci/run` took 26 minutes 48 seconds. The fault cases of the
+database or no database. From a clean checkout of be72928, with an empty HOME and beside a sign-off run, `.ci/run` took 22 minutes 11 seconds. The fault cases of the
 abstract, timing model, view SDC and ECO wire checks need the routed block:
 `make test-abstract test-timing-model test-views-sdc test-eco-wires` runs
 them. The layout stops on an
