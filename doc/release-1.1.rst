@@ -72,6 +72,17 @@ checks passed on the ECO's database and netlist (``make eco1-checks``).
    N/A   record       46 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS vdu_eco1: 31 passed; not applicable: antenna, levels, record
 
+
+With the record written, ``signoff run signoff/vdu_eco1.toml -j 8 --release``
+applied the release bars and compared the figures with the record: SIGNOFF
+PASS, 32 checks passed, record 48 of 48, antenna and levels not applicable.
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 866 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS vdu_eco1: 32 passed; not applicable: antenna, levels
+
 .. table:: Sign-off figures, release 1.1 against release 1.0
 
    ==================================  ====================  ====================

@@ -63,8 +63,10 @@ SIGNOFF_ARGS=--record`) gave SIGNOFF PASS with 31 checks passed, among
 them frozen (ports, pins, pin order, outline, clock tree and placement
 unchanged from release 1.0's final database), goals, rebuilt (`views/eco1/`)
 and faults, and antenna, levels and record not applicable (the run wrote
-its record). Its figures are in `runs/12-eco1.rst`; the rest of this
-section is release 1.0's.
+its record). The release run that followed (`signoff run
+signoff/vdu_eco1.toml --release`) gave SIGNOFF PASS with 32 checks passed
+and record 48 of 48. Its figures are in `runs/12-eco1.rst`; the rest of
+this section is release 1.0's.
 
 The project's sign-off is the machine's `signoff` command with
 `signoff/vdu.toml`. Run 11's final database (cf808a3) went through two
