@@ -317,3 +317,6 @@ include flow/views.mk
 
 # ECO 1 on the release 1.0 layout
 include eco/eco1.mk
+
+# Reserved-form bench on both releases
+include tb/reserved/reserved.mk
