@@ -318,5 +318,6 @@ include flow/views.mk
 # ECO 1 on the release 1.0 layout
 include eco/eco1.mk
 
-# Reserved-form bench on both releases
+# Reserved-form bench on both releases, and the spare sizing
 include tb/reserved/reserved.mk
+include eco/r12/sizing/sizing.mk
