@@ -293,8 +293,10 @@ foreach net [$block getNets] {
 }
 if {[llength $high]} { fail "signal nets with special wiring: [lrange $high 0 4]" }
 
-# Scan flops
+# Scan flops. Spare flops (spare_*) are tied off and on no chain, so they
+# are counted apart from the chains' flops.
 set flops 0
+set spare_flops {}
 set plain {}
 set unconnected {}
 foreach inst [$block getInsts] {
@@ -302,17 +304,20 @@ foreach inst [$block getInsts] {
   if {[string match DFF* $name]} {
     lappend plain [$inst getName]
   }
-  if {[string match SDF* $name]} {
+  if {[string match SDF* $name] && [string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } elseif {[string match SDF* $name]} {
     incr flops
     foreach pin {SE SI} {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend unconnected "[$inst getName]/$pin" }
     }
   }
 }
+set spare_count [llength $spare_flops]
 if {[llength $plain] || [llength $unconnected] || !$flops} {
   fail "scan: $flops scan flops, [llength $plain] plain ([lrange $plain 0 2]), [llength $unconnected] open SE or SI"
 } else {
-  pass "scan: all $flops flops are scan flops"
+  pass "scan: all $flops chain flops are scan flops, $spare_count spare flops counted apart"
 }
 
 # Scan chains: from each scan_in through buffers and flops to its scan_out
@@ -350,6 +355,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set length 0
   while 1 {
     set next [chain_next $net]
+    set spare ""
+    foreach found $next {
+      lassign $found kind object
+      if {$kind eq "flop" && [string match spare_* [$object getName]]} { set spare [$object getName] }
+    }
+    if {$spare ne ""} { lappend chain_faults "chain $k reaches spare flop $spare after $length flops"; break }
     if {[llength $next] != 1} { lappend chain_faults "chain $k forks or ends after $length flops"; break }
     lassign [lindex $next 0] kind object
     if {$kind eq "port"} {
@@ -365,14 +376,14 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend lengths $length
 }
 set off_chain [expr {$flops - [dict size $on_chain]}]
-if {$off_chain} { lappend chain_faults "$off_chain scan flops on no chain" }
+if {$off_chain} { lappend chain_faults "$off_chain chain flops on no chain" }
 if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend chain_faults "lengths $lengths differ by more than one"
 }
 if {[llength $chain_faults]} {
   fail "chains: [join [lrange $chain_faults 0 3] {; }]"
 } else {
-  pass "chains: $chain_count chains of [join [lsort -unique -integer $lengths] { or }] flops cover all $flops"
+  pass "chains: $chain_count chains of [join [lsort -unique -integer $lengths] { or }] flops cover all $flops, $spare_count spare flops on none"
 }
 
 # SLVT share of the standard cells

@@ -33,6 +33,12 @@ flops=$(awk '$2 ~ /^SDFH/ { n += $1 } END { print n + 0 }' "$work/masters.txt")
 macros=$(awk '$2 ~ /^fakeregfile_/ { n += $1 } END { print n + 0 }' "$work/masters.txt")
 [ "$flops" -gt 0 ] || fail "no SDFH flops in $netlist"
 
+# Spare flops are tied off and on no chain, so the chains must hold the rest.
+spares=$(awk 'NF >= 3 && $1 ~ /^SDFH/ && $2 ~ /^\\?spare_/ && $3 ~ /^\(/ { n++ } END { print n + 0 }' "$netlist")
+chained=$((flops - spares))
+[ "$chained" -gt 0 ] || fail "only spare flops in $netlist"
+echo "flops     $flops SDFH in $netlist, $spares of them spare flops (spare_*) counted apart"
+
 grep -qE '^ *input +\[15:0\] +scan_in;' "$netlist" || fail "no 16-bit scan_in port"
 grep -qE '^ *output +\[15:0\] +scan_out;' "$netlist" || fail "no 16-bit scan_out port"
 
@@ -88,7 +94,7 @@ if grep -qi "warning" "$work/compile.log"; then
   fail "Icarus warned while compiling $netlist"
 fi
 
-timeout 3600 vvp -n "$work/scan_shift.vvp" +flops=$flops +macros=$macros > "$work/sim.log" 2>&1
+timeout 3600 vvp -n "$work/scan_shift.vvp" +flops=$chained +spares=$spares +macros=$macros > "$work/sim.log" 2>&1
 status=$?
 cat "$work/sim.log"
 [ $status -eq 124 ] && fail "simulation timed out"

@@ -5,7 +5,8 @@
 # FAULT names the damage: a queue macro turned upright, a west pin moved to
 # the north edge, a cell pushed into the monitor keep-out, a signal wire
 # run through it, or every cell
-# with an SLVT twin swapped to it, or one flop taken off its scan chain.
+# with an SLVT twin swapped to it, one flop taken off its scan chain, or a
+# chain flop renamed as a spare flop.
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -58,6 +59,7 @@ switch $::env(FAULT) {
   slvt {
     set swapped 0
     foreach inst [$block getInsts] {
+      if {[$inst isDoNotTouch]} continue
       set name [[$inst getMaster] getName]
       if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} continue
       set master [[ord::get_db] findMaster $twin]
@@ -69,7 +71,7 @@ switch $::env(FAULT) {
   }
   chain {
     foreach inst [$block getInsts] {
-      if {![string match SDFH* [[$inst getMaster] getName]]} continue
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set qn [[$inst findITerm QN] getNet]
       set si [[$inst findITerm SI] getNet]
       foreach iterm [$qn getITerms] {
@@ -79,6 +81,16 @@ switch $::env(FAULT) {
         puts "chain: [[$iterm getInst] getName] now follows the flop before [$inst getName]"
         break
       }
+      break
+    }
+  }
+  spare {
+    # A chain flop renamed as a spare, so a spare flop sits on a chain
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+      if {[[$inst findITerm QN] getNet] eq "NULL"} continue
+      puts "spare: [$inst getName] renamed spare_c99_g0 on its chain"
+      $inst rename spare_c99_g0
       break
     }
   }

@@ -10,6 +10,7 @@ tie      one flop's SI tied low
 open     one flop's SI left unconnected
 read     a 64x64 macro's ren_in on scan_en
 write    a 32x46 macro's wen_in on the QN of a chain flop
+spare    a chain flop renamed as a spare flop, left on its chain
 """
 
 import re
@@ -33,7 +34,8 @@ def rewire(text, pin, net):
 
 
 def chain_links(text):
-    flops = [(name, pins) for master, name, pins in instances(text) if master.startswith("SDFH")]
+    flops = [(name, pins) for master, name, pins in instances(text)
+             if master.startswith("SDFH") and not name.lstrip("\\").startswith("spare_")]
     by_input = {pins["SI"][0]: (name, pins) for name, pins in flops}
     for name, pins in flops:
         successor = by_input.get(pins["QN"][0])
@@ -73,6 +75,14 @@ def main():
         name, pins = next((name, pins) for master, name, pins in instances(text) if master == "fakeregfile_32x46")
         text = rewire(text, pins["wen_in"], flop[1]["QN"][0])
         print(f"{name} wen_in on {flop[0]} QN")
+
+    elif fault == "spare":
+        _, flop, _ = next(chain_links(text))
+        declaration = re.compile(r"^( \S+ )" + re.escape(flop[0]) + r" ?(?= *\()", re.M)
+        text, count = declaration.subn(r"\1spare_c99_g0", text, count=1)
+        if count != 1:
+            sys.exit(f"no declaration of {flop[0]}")
+        print(f"{flop[0]} renamed spare_c99_g0 on its chain")
 
     else:
         sys.exit(__doc__)

@@ -14,7 +14,7 @@ folder=${SCAN_SHIFT_WORK:-build/checks/scan_shift}_faults
 rm -rf "$folder"
 mkdir -p "$folder"
 
-faults="unchain tie open read write"
+faults="unchain tie open read write spare"
 
 # Damaged copies
 for fault in $faults; do
@@ -34,6 +34,7 @@ for fault in $faults; do
     open)    reason="scan_out unknown" ;;
     read)    reason="macro enables in shift ([1-9][0-9]* high), first .*ren_in" ;;
     write)   reason="macro enables in shift ([1-9][0-9]* high), first .*wen_in" ;;
+    spare)   reason="chain lengths add up to [0-9]*, the netlist has [0-9]* flops besides [0-9]* spare flops" ;;
   esac
   verdict=$(tail -1 "$folder/$fault.log")
   if [ "$verdict" = "SCAN SHIFT PASS" ]; then

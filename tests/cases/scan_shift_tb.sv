@@ -57,6 +57,7 @@ module scan_shift_tb;
   // ========================================================================
 
   int flops;
+  int spares;
   int macros;
   int longest;
   int window;
@@ -80,6 +81,8 @@ module scan_shift_tb;
       $display("SCAN SHIFT FAIL: flop and macro counts not given");
       $finish(0);
     end
+    if (!$value$plusargs("spares=%d", spares))
+      spares = 0;
 
     // Search up to twice the balanced length
     longest  = 2 * ((flops + CHAINS - 1) / CHAINS);
@@ -167,13 +170,15 @@ module scan_shift_tb;
     end
 
     $display("");
-    $display("flops     %0d in the netlist, %0d on the chains found", flops, total);
+    $display("flops     %0d for the chains in the netlist, %0d on the chains found, %0d spare flops apart",
+             flops, total, spares);
     $display("macros    %0d in the netlist, %0d read and %0d write clocks seen", macros, read_clocks, write_clocks);
     $display("enables   %0d in shift, %0d of them unknown", enable_errors, enable_unknown);
     $display("cycles    %0d, window %0d", cycles, window);
 
     if (reasons == "" && total != flops)
-      reasons = $sformatf("; chain lengths add up to %0d, the netlist has %0d flops", total, flops);
+      reasons = $sformatf("; chain lengths add up to %0d, the netlist has %0d flops besides %0d spare flops",
+                          total, flops, spares);
     if (read_clocks != macros || write_clocks != macros)
       reasons = {reasons, $sformatf("; %0d read and %0d write clocks seen on %0d macros", read_clocks, write_clocks, macros)};
     if (enable_errors != 0)
