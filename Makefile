@@ -6,6 +6,7 @@ THREADS    ?= 8
 FLOW_HOME  ?= /opt/orfs/flow
 BUILD      ?= build/vdu
 OPENROAD   ?= openroad
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 ORFS_WORK    = $(abspath $(BUILD))/orfs
@@ -318,6 +319,9 @@ include flow/views.mk
 # ECO 1 on the release 1.0 layout
 include eco/eco1.mk
 
-# Reserved-form bench on both releases, and the spare sizing
-include tb/reserved/reserved.mk
+# Release 1.2: spare clusters on the release 1.1 layout, their sizing, the
+# reserved-form bench and the spare checks
+include eco/r12.mk
 include eco/r12/sizing/sizing.mk
+include tb/reserved/reserved.mk
+include eco/r12/checks.mk

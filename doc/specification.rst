@@ -476,3 +476,179 @@ each.
 
 The limits are kept in ``signoff/vdu.limits.toml``. The block has one level,
 so flat timing across levels is the level's own timing.
+
+11 Spare cells
+==============
+
+Release 1.2 adds clusters of spare cells to the signed layout of release
+1.1, so that a fix found after the base masks are made changes metal and
+vias only. The spares load no signal net and change no function. The
+clusters are placed by ``eco/r12/spares.tcl`` from the rules below, which
+``eco/r12/plan.tcl`` holds.
+
+11.1 Mix
+--------
+
+A fix in the decode and control logic is made of the gates that synthesis
+uses there, so each cluster holds inverters and buffers, 2- and 3-input NAND
+and NOR, 2-input AND and OR, AOI and OAI 21 and 22, XOR and XNOR, and one
+scan flip-flop. Clusters of even number take the first type of each line
+below and clusters of odd number the second, so both drive strengths that
+the kit has are spread over the block while every cluster holds the same
+functions. The ``xp`` cells are on the block's dont-use list, so AOI21,
+OAI21, AOI22 and OAI22 come in one strength. Inverters, NAND2 and NOR2, the
+gates most fixes start from, have both strengths in every cluster.
+
+.. table:: Cluster mix
+
+   ========  ============  ===========  =====  ======
+   function  even cluster  odd cluster  count  inputs
+   ========  ============  ===========  =====  ======
+   INV       INVx1         INVx1        2      2
+   INV       INVx2         INVx2        1      1
+   BUF       BUFx2         BUFx4        1      1
+   NAND2     NAND2x1       NAND2x1      1      2
+   NAND2     NAND2x2       NAND2x2      1      2
+   NAND3     NAND3x1       NAND3x2      2      6
+   NOR2      NOR2x1        NOR2x1       1      2
+   NOR2      NOR2x2        NOR2x2       1      2
+   NOR3      NOR3x1        NOR3x2       2      6
+   AND2      AND2x2        AND2x4       1      2
+   OR2       OR2x2         OR2x4        1      2
+   AOI21     AOI21x1       AOI21x1      1      3
+   OAI21     OAI21x1       OAI21x1      1      3
+   AOI22     AOI22x1       AOI22x1      1      4
+   OAI22     OAI22x1       OAI22x1      1      4
+   XOR2      XOR2x1        XOR2x2       1      2
+   XNOR2     XNOR2x1       XNOR2x2      1      2
+   SDFH      SDFHx1        SDFHx2       1      4
+   total                                21     50
+   ========  ============  ===========  =====  ======
+
+Each type is taken in the Vt flavour that the block uses most for that
+function, counted over all drive strengths on release 1.1's final database.
+On release 1.1 this gives RVT for most logic gates, SLVT for OR2 and XNOR2,
+LVT for the buffers, and LVT for the flip-flops and tie cells, as every
+register of the block is.
+
+11.2 Sizing
+-----------
+
+The clusters are sized from two changes, each mapped by synthesis to a
+library restricted to the spare types (``make spare-sizing``). Each change
+is one copy of logic for each dispatch slot, between the slot's port
+registers (``u_front.u_input.port_entry``) and its record registers, which
+carry the class into stage D. The first is ECO 1 of release 1.1. The second
+is the next known change, which makes illegal every encoding that RVV 1.0
+reserves by the instruction's own fields (section 11.6). It is sized for
+every such encoding, which bounds the change that release 1.1 needs.
+
+.. table:: Cells of the two changes
+
+   ========  =====================  ==============================
+   function  ECO 1, both slots      reserved encodings, both slots
+   ========  =====================  ==============================
+   INV       6                      30
+   NAND2     4                      16
+   NAND3     4                      14
+   NOR2      0                      14
+   NOR3      6                      24
+   AND2      10                     12
+   OR2       2                      6
+   AOI21     2                      12
+   OAI21     2                      8
+   AOI22     0                      2
+   OAI22     0                      4
+   XNOR2     0                      2
+   total     36                     144
+   ========  =====================  ==============================
+
+Both slots' sources and loads lie in the input stage beside the west edge,
+within a few micrometres of each other. The clusters within reach of them
+(section 11.3) must hold either change by function, with any drive strength,
+so at least 12 clusters lie within 20 um of the mean place of each slot's
+port and record registers: 12 NOR3, 12 AND2 and 12 AOI21 are needed by the
+reserved encodings. A bounded count of about 1% to 2% of the block's cells
+then follows from the reach.
+
+11.3 Places
+-----------
+
+Every flip-flop of the block lies within 20 um of a cluster's centre, the
+mean place of its cells. The flip-flops of the input stage, stage D with
+its decoders, the tracker and the cracker, where fixes are likeliest, lie
+within 18 um, so the clusters are denser there. The placer moves a cluster's
+centre as it legalizes the cells, so the centres are chosen for each reach
+less 0.5 um. A flip-flop inside a macro
+channel lies within 33 um, because the nearest site outside the channel and
+its halos is up to 32 um away from the far end of a channel.
+
+No cluster touches the monitor keep-out (the database's placement
+blockage), a macro's 2 um halo, a macro channel (the gap of 20 um or less
+between two macros of one row) or one of the 5% hottest 10 um tiles of
+release 1.1's congestion map, read from a global route with the global
+route stage's layer reserves. A cluster's centre is chosen on a 2 um grid
+where its 6 um footprint keeps clear of these and has twice its area free.
+Centres are taken greedily, each the one that brings the most flip-flops
+within reach, and then nearest the input stage until the sizing of section
+11.2 holds. The placer legalizes the spares into free sites with every
+cell of release 1.1 locked.
+
+11.4 Ties and names
+-------------------
+
+Every spare input is tied to a TIELOx1 of its own cluster, and each tie net
+drives at most 16 inputs, which keeps it within the cluster. Every spare
+output is left unconnected. A spare flip-flop's CLK, D, SI and SE are tied
+like any other input, so the clock tree and the scan chains are unchanged.
+Spares are named ``spare_cNN_gK`` and ties ``spare_cNN_tieK``, with NN the
+cluster number, and the tie nets ``spare_cNN_loK``. Every spare and tie is
+dont_touch and placed FIRM.
+
+11.5 Using a spare
+------------------
+
+A fix disconnects a spare's inputs from its tie net, connects them and its
+output to the signal nets of the fix, and reroutes only those nets, so the
+base layers stay as they are. A tie cell whose inputs are all taken stays
+in place with its net open.
+
+A spare flip-flop that a fix uses joins the clock tree on the net of the
+nearest clock buffer that drives flip-flops of the same clock gate, which
+adds one clock pin of load to that net. It joins the scan chain of its
+nearest chain flip-flop: the chain's QN to SI link is cut there, the
+predecessor drives the spare's SI and the spare's QN drives the former
+successor, and SE joins the net of the neighbours' SE pins. That chain is
+then one flip-flop longer, so its output inverts or stops inverting
+(section 7.1), and the scan shift check and the chain table of the
+integration notes follow the new length.
+
+11.6 Reserved encodings
+-----------------------
+
+RVV 1.0 reserves some encodings through the instruction's own fields,
+whatever vtype is. The document *VDU vector decode unit: reserved
+encodings* gives each such form with its decode in releases 1.0 and 1.1,
+found by the reserved-form bench (``make reserved-forms``), which drives
+every encoding of each form through the RTL and the reference model. Release
+1.2 changes no decode. The forms that release 1.1 accepts are open items of
+this specification.
+
+.. table:: Open items: reserved encodings that release 1.1 accepts
+
+   ==============================================  =====================================================
+   rule                                            forms
+   ==============================================  =====================================================
+   vm=0 where the instruction is unmasked only     ``vmv<nr>r.v``, the eight mask-register logical
+                                                   instructions, ``vl<nf>re<eew>.v``, ``vs<nf>r.v``,
+                                                   ``vlm.v``, ``vsm.v``
+   vm=1 where the instruction is masked only       ``vadc.vvm``, ``vadc.vxm``, ``vadc.vim``,
+                                                   ``vsbc.vvm``, ``vsbc.vxm``
+   vs2 other than v0                               ``vmv.v.v``, ``vmv.v.x``, ``vmv.v.i``, ``vfmv.v.f``,
+                                                   ``vid.v``
+   width other than 000                            ``vs<nf>r.v``
+   register numbers                                vd=v0 with vm=0, vd equal to a source where RVV 1.0
+                                                   forbids the overlap, ``vmv8r.v`` registers not a
+                                                   multiple of 8 (not checked by the block, interface
+                                                   specification section 4.4)
+   ==============================================  =====================================================

@@ -1,0 +1,580 @@
+# ==========================================================================
+# spares.tcl  Spare-cell clusters in release 1.1's free sites
+# ==========================================================================
+
+set flow [file normalize [file dirname [info script]]/../../flow]
+source $flow/load.tcl
+set ::clock_tree_built 1
+source $flow/corners.tcl
+source $flow/wires.tcl
+source [file dirname [info script]]/../eco1/common.tcl
+source [file dirname [info script]]/plan.tcl
+
+set reports $build/reports
+file mkdir $reports
+
+# --------------------------------------------------------------------------
+# Start state
+# --------------------------------------------------------------------------
+
+if {[info exists ::env(SPARE_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPARE_SPEF)
+  }
+  report_corners r12_before $reports
+  report_paths r12_before
+}
+
+set placed_before {}
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set wires_before [wire_signature $block]
+
+# --------------------------------------------------------------------------
+# Regions kept free of spares
+# --------------------------------------------------------------------------
+
+# The monitor keep-out is the database's placement blockage. Each macro
+# keeps the 2 um halo that the tap stage cut the rows to, and the gap
+# between two macros of one row is a routing channel.
+set avoid {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend avoid [list keep-out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set halo [expr {2 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend avoid [list halo [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set macros [lsort -real -index 0 $macros]
+foreach left $macros {
+  foreach right $macros {
+    lassign $left lx0 ly0 lx1 ly1
+    lassign $right rx0 ry0 rx1 ry1
+    if {$rx0 < $lx1 || $ry0 >= $ly1 || $ry1 <= $ly0} continue
+    set between 0
+    foreach other $macros {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$ox0 >= $lx1 && $ox1 <= $rx0 && $oy0 < $ly1 && $oy1 > $ly0} { set between 1 }
+    }
+    if {$between || $rx0 - $lx1 > $spare_channel_width * $dbu} continue
+    lappend avoid [list channel [expr {$lx1 - $halo}] [expr {max($ly0, $ry0)}] \
+      [expr {$rx0 + $halo}] [expr {min($ly1, $ry1)}]]
+  }
+}
+
+# The hottest tiles of release 1.1's congestion map (congestion.tcl),
+# summed from its gcells into tiles of 10 um
+set tile 10.0
+set usage {}
+set capacity {}
+set channel [open $::env(CONGESTION_MAP)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[string match #* $line]} continue
+  lassign $line x0 y0 x1 y1 used available
+  set key [list [expr {int(($x0 + $x1) / 2 / $tile)}] [expr {int(($y0 + $y1) / 2 / $tile)}]]
+  dict set usage $key [expr {[dict exists $usage $key] ? [dict get $usage $key] + $used : $used}]
+  dict set capacity $key [expr {[dict exists $capacity $key] ? [dict get $capacity $key] + $available : $available}]
+}
+close $channel
+set ratios {}
+dict for {key available} $capacity {
+  if {$available > 0} { lappend ratios [list [expr {[dict get $usage $key] / $available}] {*}$key] }
+}
+set ratios [lsort -real -decreasing -index 0 $ratios]
+set hot_count [expr {int(ceil($spare_hot_share * [llength $ratios]))}]
+set channel [open $reports/r12_hot_tiles.txt w]
+foreach entry [lrange $ratios 0 [expr {$hot_count - 1}]] {
+  lassign $entry ratio i j
+  set box [list [expr {round($i * $tile * $dbu)}] [expr {round($j * $tile * $dbu)}] \
+    [expr {round(($i + 1) * $tile * $dbu)}] [expr {round(($j + 1) * $tile * $dbu)}]]
+  lappend avoid [list congestion {*}$box]
+  puts $channel [format "%6.1f %6.1f %6.1f %6.1f um  %.3f" [expr {$i * $tile}] [expr {$j * $tile}] \
+    [expr {($i + 1) * $tile}] [expr {($j + 1) * $tile}] $ratio]
+}
+close $channel
+puts [format "spares: the %d hottest of %d tiles avoided, %.3f to %.3f of capacity" \
+  $hot_count [llength $ratios] [lindex $ratios [expr {$hot_count - 1}] 0] [lindex $ratios 0 0]]
+foreach kind {keep-out halo channel congestion} {
+  puts "spares: [llength [lsearch -all -index 0 $avoid $kind]] $kind boxes avoided"
+}
+
+proc avoided {x0 y0 x1 y1} {
+  foreach entry $::avoid {
+    lassign $entry kind ax0 ay0 ax1 ay1
+    if {$x0 < $ax1 && $x1 > $ax0 && $y0 < $ay1 && $y1 > $ay0} { return $kind }
+  }
+  return ""
+}
+
+# --------------------------------------------------------------------------
+# Flops and their reach
+# --------------------------------------------------------------------------
+
+# Flops of the input stage, the decoders, the tracker and the cracker,
+# where fixes are likeliest, must lie closer to a cluster than the rest.
+# A flop in a macro channel can only be reached from the channel's mouth,
+# so it has a longer reach.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set flops {}
+set dense_flops 0
+set channel_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set reach $spare_reach
+  lassign [centre $inst] x y
+  foreach entry $avoid {
+    lassign $entry kind ax0 ay0 ax1 ay1
+    if {$kind eq "channel" && $x > $ax0 && $x < $ax1 && $y > $ay0 && $y < $ay1} {
+      set reach $spare_channel_reach
+      incr channel_flops
+    }
+  }
+  foreach pattern $spare_dense_units {
+    if {$reach == $spare_reach && [string match $pattern [$inst getName]]} {
+      set reach $spare_dense_reach
+      incr dense_flops
+      break
+    }
+  }
+  lappend flops [concat [centre $inst] [expr {($reach - $spare_place_margin) * $dbu}] [list [$inst getName]]]
+}
+puts "spares: [llength $flops] flops, $dense_flops of them in the dense units and $channel_flops in macro channels"
+
+# Free site area in bins, for the candidates' room
+set bin [expr {2 * $dbu}]
+set core [$block getCoreArea]
+set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  for {set x [expr {[$box xMin] / $bin * $bin}]} {$x < [$box xMax]} {incr x $bin} {
+    set key [list [expr {$x / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+    set overlap [expr {min($x + $bin, [$box xMax]) - max($x, [$box xMin])}]
+    dict incr free $key [expr {$overlap * ([$box yMax] - [$box yMin])}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
+  lassign [centre $inst] x y
+  dict incr free [list [expr {$x / $bin}] [expr {$y / $bin}]] [expr {-[$master getWidth] * [$master getHeight]}]
+}
+
+proc free_area {x y half} {
+  set total 0
+  for {set i [expr {($x - $half) / $::bin}]} {$i <= ($x + $half) / $::bin} {incr i} {
+    for {set j [expr {($y - $half) / $::bin}]} {$j <= ($y + $half) / $::bin} {incr j} {
+      if {[dict exists $::free [list $i $j]]} { incr total [dict get $::free [list $i $j]] }
+    }
+  }
+  return $total
+}
+
+# --------------------------------------------------------------------------
+# Candidates
+# --------------------------------------------------------------------------
+
+# Candidate centres on a grid, each with its footprint clear of every
+# avoided region and twice a cluster's area free in its sites
+set masters {}
+set cluster_area 0
+set cluster_inputs 0
+foreach {even odd count} $spare_mix {
+  set area 0
+  set inputs 0
+  foreach type [list $even $odd] {
+    set master [spare_master $type]
+    dict set masters $type $master
+    set area [expr {max($area, $count * [$master getWidth] * [$master getHeight])}]
+    set pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr pins }
+    }
+    set inputs [expr {max($inputs, $count * $pins)}]
+  }
+  incr cluster_area $area
+  incr cluster_inputs $inputs
+}
+set ties_per_cluster [expr {($cluster_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set tie_master [spare_master TIELOx1]
+set names {}
+dict for {type master} $masters { lappend names [$master getName] }
+puts "spares: masters [join [concat $names [$tie_master getName]] {, }]"
+incr cluster_area [expr {$ties_per_cluster * [$tie_master getWidth] * [$tie_master getHeight]}]
+
+set step [expr {round($spare_grid * $dbu)}]
+set half [expr {round($spare_footprint * $dbu / 2)}]
+set candidates {}
+for {set x [expr {[$core xMin] + $half}]} {$x <= [$core xMax] - $half} {incr x $step} {
+  for {set y [expr {[$core yMin] + $half}]} {$y <= [$core yMax] - $half} {incr y $step} {
+    if {[avoided [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] ne ""} continue
+    if {[free_area $x $y $half] < 2 * $cluster_area} continue
+    lappend candidates [list $x $y]
+  }
+}
+puts "spares: [llength $candidates] candidate centres, $cluster_inputs inputs and $ties_per_cluster ties a cluster"
+
+# Flops in buckets of the largest reach, then each candidate's flops
+set size [expr {max($spare_reach, $spare_dense_reach, $spare_channel_reach) * $dbu}]
+set buckets {}
+set index 0
+foreach flop $flops {
+  lassign $flop x y
+  dict lappend buckets [list [expr {$x / $size}] [expr {$y / $size}]] $index
+  incr index
+}
+set covers {}
+set gains {}
+set index 0
+foreach candidate $candidates {
+  lassign $candidate x y
+  set list {}
+  for {set i [expr {$x / $size - 1}]} {$i <= $x / $size + 1} {incr i} {
+    for {set j [expr {$y / $size - 1}]} {$j <= $y / $size + 1} {incr j} {
+      if {![dict exists $buckets [list $i $j]]} continue
+      foreach flop [dict get $buckets [list $i $j]] {
+        lassign [lindex $flops $flop] fx fy reach
+        if {hypot($fx - $x, $fy - $y) <= $reach} { lappend list $flop }
+      }
+    }
+  }
+  lappend covers $list
+  lappend gains [list $index [llength $list]]
+  incr index
+}
+
+# --------------------------------------------------------------------------
+# Demand of the sized changes
+# --------------------------------------------------------------------------
+
+# Each change is one copy of logic per dispatch slot, between the slot's
+# port registers and its record registers in the input stage. A slot's
+# clusters are those within reach of the mean place of those registers,
+# and they must hold its copy, and both slots' clusters both copies, type
+# by type with any drive strength.
+proc function_of {type} {
+  regexp {^([A-Z0-9]+?)(x\d+|xp\d+)?$} $type -> function
+  return $function
+}
+
+set demand {}
+set channel [open $::env(SPARE_DEMAND)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line ,] change module cell per_slot slots total
+  if {$cell eq "total" || $change ni $spare_changes} continue
+  dict set demand $change [function_of $cell] $per_slot
+}
+close $channel
+foreach change $spare_changes {
+  if {![dict exists $demand $change]} { error "spares: no demand for $change in $::env(SPARE_DEMAND)" }
+}
+set supply {}
+foreach {even odd count} $spare_mix {
+  if {[function_of $even] ne [function_of $odd]} { error "spares: $even and $odd differ in function" }
+  dict incr supply [function_of $even] $count
+}
+
+set anchors {}
+foreach slot {0 1} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member 0
+    if {[regexp {^u_front\.u_input\.port_entry\\\[(\d+)\\\]} $name -> bit]} {
+      set member [expr {$bit >= 201 * $slot + 136 && $bit < 201 * $slot + 168}]
+    } elseif {[regexp {^u_front\.u_input\.slot_record\\\[(\d+)\\\]} $name -> bit]} {
+      set member [expr {$bit / 32 == $slot}]
+    }
+    if {!$member} continue
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 32} { error "spares: [llength $xs] registers found for slot $slot's sources and loads" }
+  dict set anchors $slot [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc reachable {slots} {
+  set found {}
+  foreach cluster $::clusters {
+    lassign $cluster x y
+    foreach slot $slots {
+      lassign [dict get $::anchors $slot] ax ay
+      if {hypot($x - $ax, $y - $ay) <= $::spare_reach * $::dbu} {
+        lappend found $cluster
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc shortfall {} {
+  foreach change $::spare_changes {
+    foreach slots {0 1 {0 1}} {
+      set count [llength [reachable $slots]]
+      dict for {function need} [dict get $::demand $change] {
+        set have [expr {[dict exists $::supply $function] ? $count * [dict get $::supply $function] : 0}]
+        if {$have < $need * [llength $slots]} { return [lindex $slots 0] }
+      }
+    }
+  }
+  return ""
+}
+
+# --------------------------------------------------------------------------
+# Cluster places
+# --------------------------------------------------------------------------
+
+# Centres are taken first within reach of the input stage until the
+# sizing holds, then anywhere until every flop is within reach, each time
+# the candidate that brings the most flops within their reach and keeps
+# its footprint clear of the clusters taken.
+set covered {}
+set clusters {}
+set footprint [expr {$spare_footprint * $dbu}]
+
+proc gain_of {index} {
+  set gain 0
+  foreach flop [lindex $::covers $index] {
+    if {![dict exists $::covered $flop]} { incr gain }
+  }
+  return $gain
+}
+
+proc apart {index} {
+  lassign [lindex $::candidates $index] x y
+  foreach cluster $::clusters {
+    lassign $cluster cx cy
+    if {abs($cx - $x) < $::footprint && abs($cy - $y) < $::footprint} { return 0 }
+  }
+  return 1
+}
+
+proc take {index} {
+  foreach flop [lindex $::covers $index] { dict set ::covered $flop 1 }
+  lappend ::clusters [lindex $::candidates $index]
+}
+
+while {[set slot [shortfall]] ne ""} {
+  lassign [dict get $anchors $slot] ax ay
+  set best ""
+  set best_gain -1
+  set index 0
+  foreach candidate $candidates {
+    lassign $candidate x y
+    if {hypot($x - $ax, $y - $ay) <= $spare_reach * $dbu && [apart $index]} {
+      set gain [gain_of $index]
+      if {$gain > $best_gain} {
+        set best $index
+        set best_gain $gain
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} { error "spares: no room for another cluster within reach of slot $slot" }
+  take $best
+}
+set demand_clusters [llength $clusters]
+
+# Lazy greedy cover: a candidate's gain only falls, so a stale gain that
+# still leads after it is brought up to date is the best.
+while {[dict size $covered] < [llength $flops]} {
+  set gains [lsort -integer -decreasing -index 1 $gains]
+  lassign [lindex $gains 0] best stale
+  if {![apart $best]} {
+    set gains [lrange $gains 1 end]
+    continue
+  }
+  set gain [gain_of $best]
+  if {[llength $gains] > 1 && $gain < [lindex $gains 1 1]} {
+    lset gains 0 1 $gain
+    continue
+  }
+  if {$gain == 0} {
+    set missing {}
+    set index 0
+    foreach flop $flops {
+      lassign $flop x y reach name
+      if {![dict exists $covered $index]} {
+        lappend missing [format "%s at %.1f %.1f" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+      incr index
+    }
+    error "spares: [llength $missing] flops out of every candidate's reach, such as [join [lrange $missing 0 5] {; }]"
+  }
+  take $best
+  set gains [lrange $gains 1 end]
+}
+puts "spares: [llength $clusters] clusters, $demand_clusters of them for the demand within reach of the input stage"
+
+set channel [open $reports/r12_demand.txt w]
+foreach slot {0 1} {
+  lassign [dict get $anchors $slot] ax ay
+  puts $channel [format "slot %d: sources and loads at %.3f %.3f um, %d clusters within %d um" \
+    $slot [expr {double($ax) / $dbu}] [expr {double($ay) / $dbu}] [llength [reachable $slot]] $spare_reach]
+}
+set both [llength [reachable {0 1}]]
+puts $channel "cells by function: spares of the clusters within reach of either slot, and each change for both slots"
+puts $channel [format "%-8s %8s %8s %8s" function spares eco1 reserved]
+dict for {function count} $supply {
+  set needs {}
+  foreach change $spare_changes {
+    lappend needs [expr {[dict exists $demand $change $function] ? 2 * [dict get $demand $change $function] : 0}]
+  }
+  puts $channel [format "%-8s %8d %8d %8d" $function [expr {$both * $count}] {*}$needs]
+}
+close $channel
+
+# Clusters are numbered from the south-west, in rows of 20 um.
+set clusters [lsort -command {apply {{a b} {
+  set ra [expr {[lindex $a 1] / (20 * $::dbu)}]
+  set rb [expr {[lindex $b 1] / (20 * $::dbu)}]
+  if {$ra != $rb} { return [expr {$ra - $rb}] }
+  return [expr {[lindex $a 0] - [lindex $b 0]}]
+}}} $clusters]
+
+# --------------------------------------------------------------------------
+# Cells and tie nets
+# --------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+set added {}
+set tie_nets {}
+set number 0
+foreach cluster $clusters {
+  lassign $cluster x y
+  set prefix [format spare_c%02d $number]
+  set inputs {}
+  set gate 0
+  foreach {even odd count} $spare_mix {
+    set master [dict get $masters [expr {$number % 2 ? $odd : $even}]]
+    for {set k 0} {$k < $count} {incr k} {
+      set inst [odb::dbInst_create $block $master ${prefix}_g$gate]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+      lappend added $inst
+      incr gate
+    }
+  }
+
+  # Each tie drives at most the fanout limit of inputs, in the order of
+  # creation, so a tie net stays among neighbouring gates.
+  for {set tie 0} {$tie * $spare_tie_fanout < [llength $inputs]} {incr tie} {
+    set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
+    $inst setLocation [expr {$x - [$tie_master getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+    set net [odb::dbNet_create $block ${prefix}_lo$tie]
+    $net setSigType SIGNAL
+    [$inst findITerm L] connect $net
+    foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    lappend tie_nets [$net getName]
+  }
+  incr number
+}
+global_connect
+foreach inst $added { $inst setDoNotTouch 1 }
+puts "spares: [llength $added] cells added ([expr {[llength $added] - [llength $tie_nets]}] spares, [llength $tie_nets] ties)"
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+# Every cell of release 1.1 is locked while the placer legalises the
+# spares into free sites near their cluster's centre.
+set new_names {}
+foreach inst $added { dict set new_names [$inst getName] 1 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $added { $inst setPlacementStatus FIRM }
+check_placement -verbose
+
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $new_names $name]} continue
+  if {![dict exists $placed_before $name]} { error "spares: unknown cell $name" }
+  lassign [dict get $placed_before $name] master location orient
+  if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getName] ne $master} { lappend moved $name }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
+}
+if {[llength $moved]} { error "spares: [llength $moved] cells of release 1.1 moved or changed, such as [lrange $moved 0 4]" }
+
+set misplaced {}
+foreach inst $added {
+  set box [$inst getBBox]
+  set kind [avoided [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$kind ne ""} { lappend misplaced "[$inst getName] in $kind" }
+}
+if {[llength $misplaced]} { error "spares: [llength $misplaced] spares in avoided regions, such as [lrange $misplaced 0 4]" }
+
+# Cluster table
+set channel [open $reports/r12_clusters.txt w]
+puts $channel [format "%-10s %9s %9s %9s %6s" cluster x_um y_um spread_um cells]
+set number 0
+foreach cluster $clusters {
+  set prefix [format spare_c%02d $number]
+  set xs {}
+  set ys {}
+  foreach inst $added {
+    if {![string match ${prefix}_* [$inst getName]]} continue
+    lassign [centre $inst] cx cy
+    lappend xs $cx
+    lappend ys $cy
+  }
+  set mx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set my [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set spread 0
+  foreach cx $xs cy $ys { set spread [expr {max($spread, hypot($cx - $mx, $cy - $my))}] }
+  puts $channel [format "%-10s %9.3f %9.3f %9.3f %6d" $prefix [expr {$mx / $dbu}] [expr {$my / $dbu}] \
+    [expr {$spread / $dbu}] [llength $xs]]
+  incr number
+}
+close $channel
+
+# --------------------------------------------------------------------------
+# Guides for the tie nets
+# --------------------------------------------------------------------------
+
+global_route -end_incremental
+
+set output [file rootname $::env(VDU_OUTPUT)]
+write_db $::env(VDU_OUTPUT)
+
+set channel [open ${output}_nets.txt w]
+puts $channel [join $tie_nets \n]
+close $channel
+
+set channel [open ${output}_wires.txt w]
+puts $channel $wires_before
+close $channel
