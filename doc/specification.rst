@@ -504,17 +504,17 @@ gates most fixes start from, have both strengths in every cluster.
    ========  ============  ===========  =====  ======
    function  even cluster  odd cluster  count  inputs
    ========  ============  ===========  =====  ======
-   INV       INVx1         INVx1        2      2
+   INV       INVx1         INVx1        1      1
    INV       INVx2         INVx2        1      1
    BUF       BUFx2         BUFx4        1      1
-   NAND2     NAND2x1       NAND2x1      1      2
+   NAND2     NAND2x1       NAND2x1      2      4
    NAND2     NAND2x2       NAND2x2      1      2
    NAND3     NAND3x1       NAND3x2      2      6
    NOR2      NOR2x1        NOR2x1       1      2
    NOR2      NOR2x2        NOR2x2       1      2
    NOR3      NOR3x1        NOR3x2       2      6
    AND2      AND2x2        AND2x4       1      2
-   OR2       OR2x2         OR2x4        1      2
+   OR2       OR2x2         OR2x4        2      4
    AOI21     AOI21x1       AOI21x1      1      3
    OAI21     OAI21x1       OAI21x1      1      3
    AOI22     AOI22x1       AOI22x1      1      4
@@ -522,8 +522,12 @@ gates most fixes start from, have both strengths in every cluster.
    XOR2      XOR2x1        XOR2x2       1      2
    XNOR2     XNOR2x1       XNOR2x2      1      2
    SDFH      SDFHx1        SDFHx2       1      4
-   total                                21     50
+   total                                22     53
    ========  ============  ===========  =====  ======
+
+The counts follow the sizing of section 11.2: NAND2, NOR3 and OR2, of
+which the reserved-encoding change needs the most, come two or three to a
+cluster. A spare flip-flop's four inputs are CLK, D, SI and SE.
 
 Each type is taken in the Vt flavour that the block uses most for that
 function, counted over all drive strengths on release 1.1's final database.
@@ -543,33 +547,39 @@ is the next known change, which makes illegal every encoding that RVV 1.0
 reserves by the instruction's own fields (section 11.6). It is sized for
 every such encoding, which bounds the change that release 1.1 needs.
 
-.. table:: Cells of the two changes
+.. table:: Cells of the two changes (``make spare-sizing``)
 
    ========  =====================  ==============================
    function  ECO 1, both slots      reserved encodings, both slots
    ========  =====================  ==============================
-   INV       6                      30
-   NAND2     4                      16
+   INV       6                      22
+   NAND2     4                      26
    NAND3     4                      14
-   NOR2      0                      14
+   NOR2      0                      18
    NOR3      6                      24
-   AND2      10                     12
-   OR2       2                      6
-   AOI21     2                      12
+   AND2      10                     10
+   OR2       2                      24
+   AOI21     2                      8
    OAI21     2                      8
-   AOI22     0                      2
+   AOI22     0                      4
    OAI22     0                      4
    XNOR2     0                      2
-   total     36                     144
+   total     36                     164
    ========  =====================  ==============================
+
+The reserved-encoding change covers every rule of section 11.6, including
+the width and nf rules of whole-register and mask loads and stores. The
+subset that release 1.1 still accepts, as the reserved-form bench found it,
+maps to 116 cells, so the 164 cells bound it.
 
 Both slots' sources and loads lie in the input stage beside the west edge,
 within a few micrometres of each other. The clusters within reach of them
-(section 11.3) must hold either change by function, with any drive strength,
-so at least 12 clusters lie within 20 um of the mean place of each slot's
-port and record registers: 12 NOR3, 12 AND2 and 12 AOI21 are needed by the
-reserved encodings. A bounded count of about 1% to 2% of the block's cells
-then follows from the reach.
+(section 11.3) must hold either change by function, with any drive
+strength, for one slot and for both. The reserved encodings need 24 NOR3
+and 24 OR2 for both slots, two of each to a cluster, so at least 12
+clusters lie within 20 um of the mean place of each slot's port and record
+registers. A count of about 1% to 2% of the block's cells then follows
+from the reach of section 11.3.
 
 11.3 Places
 -----------
@@ -589,16 +599,21 @@ between two macros of one row) or one of the 5% hottest 10 um tiles of
 release 1.1's congestion map, read from a global route with the global
 route stage's layer reserves. A cluster's centre is chosen on a 2 um grid
 where its 6 um footprint keeps clear of these and has twice its area free.
-Centres are taken greedily, each the one that brings the most flip-flops
-within reach, and then nearest the input stage until the sizing of section
-11.2 holds. The placer legalizes the spares into free sites with every
-cell of release 1.1 locked.
+Centres within 20 um of the input stage's sources and loads are taken
+first, until the sizing of section 11.2 holds, and then centres anywhere,
+until every flip-flop is within its reach; each time the centre taken is
+the one that brings the most flip-flops newly within reach and whose
+footprint keeps clear of the clusters already taken. The placer legalizes
+the spares into free sites with every cell of release 1.1 locked.
 
 11.4 Ties and names
 -------------------
 
 Every spare input is tied to a TIELOx1 of its own cluster, and each tie net
-drives at most 16 inputs, which keeps it within the cluster. Every spare
+drives at most 16 inputs. Once the gates are legalized, a cluster's 53
+inputs are split row by row from the south-west into four groups of equal
+size, 14 inputs or fewer, and each group's tie is placed at the group's
+mean place, so that a tie net joins neighbouring pins. Every spare
 output is left unconnected. A spare flip-flop's CLK, D, SI and SE are tied
 like any other input, so the clock tree and the scan chains are unchanged.
 Spares are named ``spare_cNN_gK`` and ties ``spare_cNN_tieK``, with NN the

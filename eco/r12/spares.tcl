@@ -199,7 +199,7 @@ foreach {even odd count} $spare_mix {
     set area [expr {max($area, $count * [$master getWidth] * [$master getHeight])}]
     set pins 0
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr pins }
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr pins }
     }
     set inputs [expr {max($inputs, $count * $pins)}]
   }
@@ -454,13 +454,33 @@ set clusters [lsort -command {apply {{a b} {
 remove_fillers
 global_route -start_incremental
 
+# The gates of a cluster start at its centre, and the placer legalises them
+# into free sites around it while every cell of release 1.1 is locked.
+proc legalise {movable} {
+  set names {}
+  foreach inst $movable { dict set names [$inst getName] 1 }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $names [$inst getName]]} continue
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      lappend locked [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  foreach inst $movable { $inst setPlacementStatus FIRM }
+}
+
 set added {}
-set tie_nets {}
+set gates {}
 set number 0
 foreach cluster $clusters {
   lassign $cluster x y
   set prefix [format spare_c%02d $number]
-  set inputs {}
   set gate 0
   foreach {even odd count} $spare_mix {
     set master [dict get $masters [expr {$number % 2 ? $odd : $even}]]
@@ -468,57 +488,81 @@ foreach cluster $clusters {
       set inst [odb::dbInst_create $block $master ${prefix}_g$gate]
       $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
       $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { lappend inputs $iterm }
-      }
       lappend added $inst
+      dict lappend gates $number $inst
       incr gate
     }
   }
+  incr number
+}
+legalise $added
 
-  # Each tie drives at most the fanout limit of inputs, in the order of
-  # creation, so a tie net stays among neighbouring gates.
-  for {set tie 0} {$tie * $spare_tie_fanout < [llength $inputs]} {incr tie} {
+# Each cluster's inputs are split, row by row from the south-west, into
+# as few groups as the fanout limit allows, of equal size, so that a tie
+# net joins neighbouring pins. Each group's tie starts at the group's mean
+# place and is legalised with every other cell locked.
+set tie_nets {}
+set ties {}
+dict for {number members} $gates {
+  set prefix [format spare_c%02d $number]
+  set inputs {}
+  foreach inst $members {
+    lassign [centre $inst] cx cy
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs [list $cy $cx $iterm] }
+    }
+  }
+  set inputs [lsort -integer -index 1 $inputs]
+  set inputs [lsort -integer -stable -index 0 $inputs]
+  set groups [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+  set size [expr {([llength $inputs] + $groups - 1) / $groups}]
+  for {set tie 0} {$tie < $groups} {incr tie} {
+    set group [lrange $inputs [expr {$tie * $size}] [expr {($tie + 1) * $size - 1}]]
+    set sx 0
+    set sy 0
+    foreach entry $group {
+      lassign $entry cy cx
+      incr sx $cx
+      incr sy $cy
+    }
     set inst [odb::dbInst_create $block $tie_master ${prefix}_tie$tie]
-    $inst setLocation [expr {$x - [$tie_master getWidth] / 2}] $y
+    $inst setLocation [expr {$sx / [llength $group] - [$tie_master getWidth] / 2}] \
+      [expr {$sy / [llength $group] - [$tie_master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend added $inst
+    lappend ties $inst
     set net [odb::dbNet_create $block ${prefix}_lo$tie]
     $net setSigType SIGNAL
     [$inst findITerm L] connect $net
-    foreach iterm [lrange $inputs [expr {$tie * $spare_tie_fanout}] [expr {($tie + 1) * $spare_tie_fanout - 1}]] {
-      $iterm connect $net
-    }
+    foreach entry $group { [lindex $entry 2] connect $net }
     $net setDoNotTouch 1
     lappend tie_nets [$net getName]
   }
-  incr number
 }
+legalise $ties
+
+# Half-perimeter length of the tie nets between cell centres, for the record
+set lengths {}
+foreach name $tie_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    lassign [centre [$iterm getInst]] cx cy
+    lappend xs $cx
+    lappend ys $cy
+  }
+  lappend lengths [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+puts [format "spares: tie nets' half-perimeter %.1f um in all, %.1f um at most" \
+  [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 global_connect
 foreach inst $added { $inst setDoNotTouch 1 }
 puts "spares: [llength $added] cells added ([expr {[llength $added] - [llength $tie_nets]}] spares, [llength $tie_nets] ties)"
-
-# --------------------------------------------------------------------------
-# Placement
-# --------------------------------------------------------------------------
-
-# Every cell of release 1.1 is locked while the placer legalises the
-# spares into free sites near their cluster's centre.
-set new_names {}
-foreach inst $added { dict set new_names [$inst getName] 1 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $added { $inst setPlacementStatus FIRM }
 check_placement -verbose
 
+set new_names {}
+foreach inst $added { dict set new_names [$inst getName] 1 }
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
