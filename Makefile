@@ -121,7 +121,7 @@ check-floorplan: $(BUILD)/place.odb
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on each damaged copy of the placed database.
-FAULTS = macro pin keepout wire slvt chain
+FAULTS = macro pin keepout wire slvt chain spare
 
 test-check-floorplan: $(BUILD)/place.odb
 	@for fault in $(FAULTS); do \

@@ -35,8 +35,10 @@ r12-layout: $(R12)/final.odb
 # Views, sign-off and the project's own checks
 # --------------------------------------------------------------------------
 
+# The views, and the hand-off spare list beside them
 r12-views: $(R12)/final.odb
 	$(MAKE) views VIEW_BUILD=$(R12)
+	$(MAKE) spare-list R12_DB=$(R12)/final.odb SPARE_LIST=$(R12)/views/vdu_spares.txt
 
 # The chain from release 1.0 is rebuilt where its inputs changed. The
 # function is release 1.1's, so the bench runs on ECO 1's patched copy and

@@ -273,6 +273,10 @@ built     = "build/r12/views/vdu.lef"
 committed = "views/r12/vdu_*.lib"
 built     = "build/r12/views/vdu_*.lib"
 
+[[rebuilt]]
+committed = "views/r12/vdu_spares.txt"
+built     = "build/r12/views/vdu_spares.txt"
+
 # The bench must see ECO 1's vm check undone in the patched copy
 [[fault]]
 patch = "tests/cases/eco1_vm_unchecked.patch"

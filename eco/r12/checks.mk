@@ -4,6 +4,7 @@
 
 R12_DB        ?= build/r12/final.odb
 SPARE_CHECKS   = build/checks-spares
+SPARE_LIST    ?= $(SPARE_CHECKS)/spare_list.txt
 
 .PHONY: check-spares test-check-spares spare-list
 
@@ -28,5 +29,5 @@ test-check-spares: $(R12_DB)
 # --------------------------------------------------------------------------
 
 spare-list: $(R12_DB)
-	SPARE_DB=$(R12_DB) SPARE_LIST=$(SPARE_CHECKS)/spare_list.txt \
+	SPARE_DB=$(R12_DB) SPARE_LIST=$(SPARE_LIST) \
 	  $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/spare_list.tcl
