@@ -63,6 +63,15 @@ $(VIEW_ARRIVAL)/$(1)_$(2).tsv: $(VIEW_BUILD)/final.odb $(VIEWS)/vdu_$(2).spef co
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_arrival,$(mode),$(corner)))))
 
+# Port registers' arrival against the registers' mean in func, with the
+# integration SDC (the figures of the integration notes' clocking table)
+$(VIEW_ARRIVAL)/port_registers.txt: $(VIEW_ARRIVAL)/func_SS.tsv $(VIEW_ARRIVAL)/func_FF.tsv \
+  flow/views/port_arrival.tcl flow/corners.tcl
+	$(STAGE_ENV) VDU_INPUT=$(VIEW_BUILD)/final.odb VIEW_ARRIVAL_SS=$(VIEW_ARRIVAL)/func_SS.tsv \
+	  VIEW_ARRIVAL_FF=$(VIEW_ARRIVAL)/func_FF.tsv PORT_ARRIVAL=$@ \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/port_arrival.tcl \
+	  > $(VIEW_LOGS)/views_port_arrival.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_port_arrival.log; exit 1)
+
 # The hand-off SDC: the integration SDC with every query and the budgets'
 # reference resolved, so that it reads alone in any STA tool
 $(VIEWS)/vdu_%.sdc: $(VIEW_ARRIVAL)/%_SS.tsv $(VIEW_ARRIVAL)/%_FF.tsv constraints/vdu_%_integration.sdc \

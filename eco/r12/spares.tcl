@@ -512,8 +512,9 @@ dict for {number members} $gates {
       if {[$iterm isInputSignal]} { lappend inputs [list $cy $cx $iterm] }
     }
   }
+  # lsort is a merge sort, so the second sort keeps the order by x within a row.
   set inputs [lsort -integer -index 1 $inputs]
-  set inputs [lsort -integer -stable -index 0 $inputs]
+  set inputs [lsort -integer -index 0 $inputs]
   set groups [expr {([llength $inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
   set size [expr {([llength $inputs] + $groups - 1) / $groups}]
   for {set tie 0} {$tie < $groups} {incr tie} {
