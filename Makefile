@@ -287,7 +287,9 @@ dequeue-final: $(BUILD)/final.odb
 # Continuous integration: run with make -j2 ci
 # --------------------------------------------------------------------------
 
-ci: ci-function ci-layout ci-eco1
+.PHONY: ci ci-function ci-layout ci-eco1 ci-r12
+
+ci: ci-function ci-layout ci-eco1 ci-r12
 
 ci-function:
 	signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -309,6 +311,16 @@ ci-layout: $(BUILD)/place.odb
 # ECO 1's bench, coverage and mutants on the patched copy
 ci-eco1: eco1-src
 	signoff run signoff/vdu_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
+
+# Release 1.2's studies: the reserved-form table rebuilt and compared with
+# the committed one, the spare sizing, and the fault cases of the
+# reserved-form bench, the sizing and the DRC window list
+ci-r12: eco1-src $(BUILD)/synth.odb
+	$(MAKE) reserved-forms RESERVED_TABLE=build/reserved/reserved_forms.rst
+	cmp build/reserved/reserved_forms.rst doc/reserved_forms.rst
+	$(MAKE) test-reserved-forms
+	$(MAKE) test-spare-sizing
+	$(MAKE) test-drc-windows
 
 clean-layout:
 	rm -f $(BUILD)/*.odb
