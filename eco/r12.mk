@@ -71,6 +71,21 @@ r12-ir-layers:
 	$(MAKE) ir-layers SIGNOFF_OUT=$(R12_SIGNOFF) IR_OUT=$(R12)/checks/ir_tiles
 
 # --------------------------------------------------------------------------
+# Pictures: the whole block with every cluster, and one cluster with its
+# tie wires
+# --------------------------------------------------------------------------
+
+R12_PICTURE_CLUSTER ?= 00
+
+r12-picture: $(R12)/final.odb
+	PICTURE_DB=$(R12)/final.odb PICTURE_BOXES=$(R12)/clusters.boxes PICTURE_PREFIX=spare_ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_window.tcl
+	python3 scripts/layout_picture.py $(R12)/clusters.boxes $(R12)/clusters.png 5.0
+	PICTURE_DB=$(R12)/final.odb PICTURE_BOXES=$(R12)/cluster.boxes PICTURE_PREFIX=spare_c$(R12_PICTURE_CLUSTER)_ \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_window.tcl
+	python3 scripts/layout_picture.py $(R12)/cluster.boxes $(R12)/cluster.png 24.0
+
+# --------------------------------------------------------------------------
 # DRC windows of a change
 # --------------------------------------------------------------------------
 
