@@ -475,6 +475,53 @@ proc legalise {movable} {
   foreach inst $movable { $inst setPlacementStatus FIRM }
 }
 
+# Release 1.1's router used M1 over the free sites, where fill has no pin,
+# and every one of its wires is held, so a spare whose pin lands on such a
+# wire is shorted to it. Every M1 shape and M1-M2 via of a signal net within
+# 12 um of a cluster's centre gets a placement blockage over it, one M1
+# spacing wider on each side, while the spares and ties are legalised; the
+# blockages are removed afterwards.
+set m1 [$tech findLayer M1]
+set m1_margin [$m1 getSpacing]
+set near [expr {12 * $dbu}]
+set m1_boxes {}
+set path  [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set itr [odb::new_dbWirePathItr]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        if {$via eq "NULL" || [$via getBottomLayer] ne $m1} continue
+      } elseif {[$box getTechLayer] ne $m1} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach cluster $clusters {
+        lassign $cluster cx cy
+        if {$x1 > $cx - $near && $x0 < $cx + $near && $y1 > $cy - $near && $y0 < $cy + $near} {
+          lappend m1_boxes [list [expr {$x0 - $m1_margin}] $y0 [expr {$x1 + $m1_margin}] $y1]
+          break
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $itr
+}
+set m1_blockages {}
+foreach box $m1_boxes { lappend m1_blockages [odb::dbBlockage_create $block {*}$box] }
+puts "spares: [llength $m1_blockages] placement blockages over M1 wires and vias near the clusters"
+
 set added {}
 set gates {}
 set number 0
@@ -541,6 +588,21 @@ dict for {number members} $gates {
   }
 }
 legalise $ties
+
+# The placer must have kept every spare and tie off the M1 wires.
+set on_m1 {}
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach m1_box $m1_boxes {
+    lassign $m1_box x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend on_m1 [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $on_m1]} { error "spares: [llength $on_m1] spares or ties over an M1 wire, such as [lrange $on_m1 0 4]" }
+foreach blockage $m1_blockages { odb::dbBlockage_destroy $blockage }
 
 # Half-perimeter length of the tie nets between cell centres, for the record
 set lengths {}
