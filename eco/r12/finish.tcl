@@ -48,11 +48,28 @@ report_corners r12 $reports
 report_paths r12
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/r12_electrical.txt
 
-# Leakage of the spares and ties at each corner
+# Leakage of the spares and ties at each corner. The tie nets are constant,
+# so their activity is 0, and a spare then draws leakage alone.
 set spares [get_cells spare_*]
+set_power_activity -pins [get_pins spare_*_tie*/L] -activity 0 -duty 0
 foreach corner {slow fast} {
-  report_power -corner $corner -instances $spares > $reports/r12_spare_power_$corner.txt
-  report_power -corner $corner > $reports/r12_power_$corner.txt
+  set file $reports/r12_spare_power_$corner.txt
+  report_power -scene $corner -instances $spares > $file
+  report_power -scene $corner > $reports/r12_power_$corner.txt
+  set channel [open $file]
+  set leakage 0.0
+  set dynamic 0.0
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+spare_\S+$} $line -> internal switching leak total]} {
+      set leakage [expr {$leakage + $leak}]
+      set dynamic [expr {$dynamic + $internal + $switching}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count != [llength $spares]} { error "spares: $file lists $count of [llength $spares] spare and tie cells" }
+  puts [format "spares: %d spare and tie cells at %s: leakage %.3f uW, internal and switching %.3f uW" \
+    $count $corner [expr {$leakage * 1e6}] [expr {$dynamic * 1e6}]]
 }
-puts "spares: [llength $spares] spare and tie cells, power in $reports/r12_spare_power_*.txt"
 report_design_area
