@@ -185,25 +185,42 @@ neighbours keep to it.
 ``clk`` enters at the north edge at x = 71.100 um on M5. The tree is built
 inside the block from BUFx12 and BUFx8 cells, and the port budgets of section
 3 count from the mean clock arrival at the block's registers, so the core
-balances its own registers to that mean. The insertion delay from the
-``clk`` pin to the registers' mean and the spread of the port registers
-around it are given below for the signed-off database.
+balances its own registers to that mean.
 
-.. table:: Clock arrival at the registers (run 11, final database, route stage's extraction)
+A register's clock arrival is taken midway between its early and its late
+arrival, each with the 5% derate, measured from the ``clk`` pin. The mean
+is over the block's 9,084 registers; clock gates and macros are left out.
+For integration, the arrival is read with the integration SDC, which gives
+``clk`` a 60 ps transition and no driving cell, and with the views' SPEF
+(``flow/views/arrival.tcl``, and ``flow/views/port_arrival.tcl`` for the
+port registers: those that a port reaches, or that reach a port, through
+logic alone). These are the figures that the hand-off SDC's budgets count
+from (section 9.1), and the only ones the core's integrators need.
 
-   ======  ==================  ======================  ======================
-   corner  registers' mean     port registers          port registers off
-           from ``clk`` (ps)   (min to max, ps)        the mean, worst (ps)
-   ======  ==================  ======================  ======================
-   SS      365.1               330.9 to 379.9          34.2 (east edge)
-   FF      216.9               194.0 to 226.4          22.9 (east edge)
-   ======  ==================  ======================  ======================
+.. table:: Clock arrival at the registers, integration SDC (release 1.0: run 11; release 1.1: run 12)
 
-These figures come from the ECO stage's report on run 11's final database,
-which sign-off signed off; sign-off's own port skew is 34.2 ps and its clock
-latency at SS 365.1 ps. Sign-off requires every port register to lie within
-62.5 ps of the mean at SS. The worst clock slew at a register is 59.5 ps at
-TT, against sign-off's limit of 60 ps.
+   ======  =======  ==================  ======================  ======================
+   corner  release  registers' mean     port registers          port registers off
+                    from ``clk`` (ps)   (min to max, ps)        the mean, worst (ps)
+   ======  =======  ==================  ======================  ======================
+   SS      1.0      349.7               316.1 to 364.5          33.6 (east edge)
+   SS      1.1      349.7               316.1 to 364.5          33.6 (east edge)
+   FF      1.0      213.1               192.2 to 222.4          20.9 (east edge)
+   FF      1.1      213.1               192.2 to 222.4          20.9 (east edge)
+   ======  =======  ==================  ======================  ======================
+
+Sign-off times the block with its own SDC, which drives ``clk``, like every
+input, through a BUFx4 driving cell, and with its own extraction. By the
+same definition the registers' mean is then 365.1 ps at SS and 216.9 ps at
+FF on run 11: the first is sign-off's clock latency, and sign-off's port
+skew (34.2 ps, against its limit of 62.5 ps at SS) is measured from it.
+Release 1.1's sign-off run (run 12) gives the same clock latency, 365.1 ps,
+and port skew, 34.2 ps. These figures describe the block under its
+own constraints, and an earlier edition of this section gave them in its
+table without saying so. The two releases' integration figures agree to
+0.01 ps in the mean (``views_arrival`` of each final database), since ECO 1
+touched no clock net. The worst clock slew at a register is 59.5 ps at
+TT in both releases, against sign-off's limit of 60 ps.
 
 In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
 clock gate then passes the clock and both enables of every macro are held

@@ -72,6 +72,13 @@ $(VIEW_ARRIVAL)/port_registers.txt: $(VIEW_ARRIVAL)/func_SS.tsv $(VIEW_ARRIVAL)/
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit flow/views/port_arrival.tcl \
 	  > $(VIEW_LOGS)/views_port_arrival.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_port_arrival.log; exit 1)
 
+# The port-register report must stop on a table without its mean line and
+# on one that lacks a port register.
+.PHONY: test-port-arrival
+test-port-arrival: $(VIEW_ARRIVAL)/func_SS.tsv $(VIEW_ARRIVAL)/func_FF.tsv
+	$(STAGE_ENV) OPENROAD=$(OPENROAD) tests/cases/port_arrival_faults.sh $(VIEW_BUILD)/final.odb \
+	  $(VIEW_ARRIVAL)/func_SS.tsv $(VIEW_ARRIVAL)/func_FF.tsv $(VIEW_CHECKS)/port_arrival_faults
+
 # The hand-off SDC: the integration SDC with every query and the budgets'
 # reference resolved, so that it reads alone in any STA tool
 $(VIEWS)/vdu_%.sdc: $(VIEW_ARRIVAL)/%_SS.tsv $(VIEW_ARRIVAL)/%_FF.tsv constraints/vdu_%_integration.sdc \
