@@ -610,10 +610,13 @@ the spares into free sites with every cell of release 1.1 locked.
 -------------------
 
 Every spare input is tied to a TIELOx1 of its own cluster, and each tie net
-drives at most 16 inputs. Once the gates are legalized, a cluster's 53
-inputs are split row by row from the south-west into four groups of equal
-size, 14 inputs or fewer, and each group's tie is placed at the group's
-mean place, so that a tie net joins neighbouring pins. Every spare
+drives at most 18 inputs, so that a cluster needs three ties and the spares
+stay under 2% of the block's cells. Once the gates are legalized, a
+cluster's 53 inputs are split row by row from the south-west into three
+groups of 18 inputs or fewer, and each group's tie is placed at the group's
+mean place, so that a tie net joins neighbouring pins. The placer keeps
+every spare and tie off release 1.1's M1 wires and M1-M2 vias, which the
+router had laid over the former fill and which are held. Every spare
 output is left unconnected. A spare flip-flop's CLK, D, SI and SE are tied
 like any other input, so the clock tree and the scan chains are unchanged.
 Spares are named ``spare_cNN_gK`` and ties ``spare_cNN_tieK``, with NN the

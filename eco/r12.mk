@@ -16,7 +16,7 @@ R12_ENV     = VDU_BUILD=$(R12) PLATFORM_DIR=$(PLATFORM_DIR)
 # The clusters within reach of the input stage must hold the changes that
 # the sizing maps onto the spare types.
 $(R12)/r12.odb: $(ECO1)/final.odb $(ECO1)/eco1.odb $(wildcard eco/r12/sizing/*) eco/r12/layout.sh eco/r12/congestion.tcl eco/r12/spares.tcl \
-  eco/r12/plan.tcl eco/r12/check.tcl eco/r12/finish.tcl eco/eco1/route.tcl eco/eco1/common.tcl \
+  eco/r12/plan.tcl eco/r12/check.tcl eco/r12/finish.tcl eco/r12/route.tcl eco/eco1/route.tcl eco/eco1/common.tcl \
   flow/load.tcl flow/corners.tcl flow/wires.tcl constraints/vdu_func.sdc
 	$(MAKE) spare-sizing
 	$(R12_ENV) OPENROAD=$(OPENROAD) SPARE_DEMAND=$(SIZING)/counts.csv \

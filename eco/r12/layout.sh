@@ -37,10 +37,11 @@ label=spares
 step eco/r12/spares.tcl VDU_INPUT="$start" VDU_OUTPUT="${work}_placed.odb" SPARE_SPEF="$spef" \
   CONGESTION_MAP="${work}_congestion.txt"
 
-# Routing rounds of ECO 1 (eco/eco1/route.tcl, whose lines start with
-# eco1:) until the router's check finds no marker on the tie nets
+# Routing rounds of ECO 1 (eco/r12/route.tcl runs eco/eco1/route.tcl, whose
+# lines start with eco1:, with the router's iterations capped at 10) until
+# the router's check finds no marker on the tie nets
 label=route1
-step eco/eco1/route.tcl VDU_INPUT="${work}_placed.odb" VDU_OUTPUT="${work}_route1.odb" \
+step eco/r12/route.tcl R12_ROUTE_ITER=10 VDU_INPUT="${work}_placed.odb" VDU_OUTPUT="${work}_route1.odb" \
   ECO_NETS="${work}_placed_nets.txt" ECO_ROUND=1 ECO_MARKERS=
 round=1
 markers=""
@@ -56,7 +57,7 @@ while :; do
   markers="$markers ${work}_markers$round.txt"
   next=$((round + 1))
   label=route$next
-  step eco/eco1/route.tcl VDU_INPUT="${work}_route$round.odb" VDU_OUTPUT="${work}_route$next.odb" \
+  step eco/r12/route.tcl R12_ROUTE_ITER=10 VDU_INPUT="${work}_route$round.odb" VDU_OUTPUT="${work}_route$next.odb" \
     ECO_NETS="${work}_placed_nets.txt" ECO_ROUND=$next ECO_MARKERS="$markers"
   round=$next
 done

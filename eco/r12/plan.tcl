@@ -48,7 +48,7 @@ set spare_dense_units {
 set spare_changes {eco1 reserved_all}
 
 # Tie nets, candidate grid and footprint (um)
-set spare_tie_fanout    16
+set spare_tie_fanout    18
 set spare_grid          2.0
 set spare_footprint     6.0
 set spare_channel_width 20
