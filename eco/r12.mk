@@ -95,7 +95,7 @@ r12-picture: $(R12)/final.odb
 # seed in ECO1_DRC_SEEDS or R12_DRC_SEEDS.
 .PHONY: eco1-drc-windows r12-drc-windows test-drc-windows
 
-ECO1_DRC_SEEDS ?=
+ECO1_DRC_SEEDS ?= 2 4 7 10
 R12_DRC_SEEDS  ?=
 
 define drc_windows
