@@ -482,7 +482,23 @@ proc legalise {movable} {
 # spacing wider on each side, while the spares and ties are legalised; the
 # blockages are removed afterwards.
 set m1 [$tech findLayer M1]
+set m2 [$tech findLayer M2]
 set m1_margin [$m1 getSpacing]
+
+# M2 wires and the M2 ends of release 1.1's vias, in 1 um buckets, for the
+# spares that carry M2 themselves (below)
+set m2_buckets {}
+proc m2_obstacle {box} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set i [expr {$x0 / $::dbu}]} {$i <= $x1 / $::dbu} {incr i} {
+    for {set j [expr {$y0 / $::dbu}]} {$j <= $y1 / $::dbu} {incr j} {
+      dict lappend ::m2_buckets [list $i $j] [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
 set near [expr {12 * $dbu}]
 set m1_boxes {}
 set path  [odb::new_dbWirePath]
@@ -496,13 +512,21 @@ foreach net [$block getNets] {
   while {[$itr getNextPath $path]} {
     while {[$itr getNextShape $shape]} {
       set box [odb::dbWirePathShape_shape_get $shape]
+      set on_m1 1
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getVia] }
-        if {$via eq "NULL" || [$via getBottomLayer] ne $m1} continue
+        if {$via eq "NULL"} continue
+        set bottom [$via getBottomLayer]
+        if {$bottom eq $m2} { set on_m1 0 } elseif {$bottom ne $m1} continue
+        if {$bottom eq $m1} { m2_obstacle $box }
+      } elseif {[$box getTechLayer] eq $m2} {
+        m2_obstacle $box
+        continue
       } elseif {[$box getTechLayer] ne $m1} {
         continue
       }
+      if {!$on_m1} { m2_obstacle $box; continue }
       set x0 [$box xMin]
       set y0 [$box yMin]
       set x1 [$box xMax]
@@ -543,6 +567,179 @@ foreach cluster $clusters {
   incr number
 }
 legalise $added
+
+# --------------------------------------------------------------------------
+# Spares with M2 of their own
+# --------------------------------------------------------------------------
+
+# The scan flip-flops, NAND3x2, NOR3x2, XOR2x1 and XNOR2x1 carry pins and
+# obstructions on M2 and V1. Release 1.1's M2 wires over a free site are
+# held, so such a spare must sit where its own M2 and V1 shapes, widened by
+# 0.05 um along the track and 0.005 um across it, touch no M2 wire or via
+# of release 1.1. Each is moved to the nearest free site position within
+# 10 um of its cluster's centre that meets this, in the row's orientation.
+proc m2_geometry {master} {
+  set shapes {}
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] { set boxes [concat $boxes [$mpin getGeometry]] }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {M2 V1}} continue
+    lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+
+proc m2_clear {shapes x y orient height} {
+  set along [expr {round(0.05 * $::dbu)}]
+  set across [expr {round(0.005 * $::dbu)}]
+  foreach shape $shapes {
+    lassign $shape sx0 sy0 sx1 sy1
+    if {$orient eq "MX"} {
+      lassign [list [expr {$height - $sy1}] [expr {$height - $sy0}]] sy0 sy1
+    }
+    set x0 [expr {$x + $sx0 - $along}]
+    set x1 [expr {$x + $sx1 + $along}]
+    set y0 [expr {$y + $sy0 - $across}]
+    set y1 [expr {$y + $sy1 + $across}]
+    for {set i [expr {$x0 / $::dbu}]} {$i <= $x1 / $::dbu} {incr i} {
+      for {set j [expr {$y0 / $::dbu}]} {$j <= $y1 / $::dbu} {incr j} {
+        if {![dict exists $::m2_buckets [list $i $j]]} continue
+        foreach obstacle [dict get $::m2_buckets [list $i $j]] {
+          lassign $obstacle ox0 oy0 ox1 oy1
+          if {$x0 < $ox1 && $x1 > $ox0 && $y0 < $oy1 && $y1 > $oy0} { return 0 }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Occupied stretches of each row, every cell but fill, and the M1
+# blockages, in 1 um buckets
+proc bucket {dictname key x0 x1 entry} {
+  upvar #0 $dictname buckets
+  for {set i [expr {$x0 / $::dbu}]} {$i <= $x1 / $::dbu} {incr i} {
+    dict lappend buckets [concat $key $i] $entry
+  }
+}
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_ys [lsort -integer [dict keys $rows]]
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach y $row_ys {
+    if {$y >= [$box yMax]} break
+    if {$y >= [$box yMin]} { bucket occupied $y [$box xMin] [$box xMax] [list [$box xMin] [$box xMax] [$inst getName]] }
+  }
+}
+set m1_buckets {}
+foreach box $m1_boxes {
+  lassign $box bx0 by0 bx1 by1
+  for {set j [expr {$by0 / $dbu}]} {$j <= $by1 / $dbu} {incr j} {
+    bucket m1_buckets $j $bx0 $bx1 $box
+  }
+}
+
+proc site_free {y x0 x1 self} {
+  set inside 0
+  foreach segment [dict get $::rows $y] {
+    lassign $segment rx0 rx1
+    if {$x0 >= $rx0 && $x1 <= $rx1} { set inside 1 }
+  }
+  if {!$inside} { return 0 }
+  # Every cell keeps the placement padding of one site on each side
+  # (flow/corners.tcl), so two cells stand two sites apart.
+  set px0 [expr {$x0 - 2 * $::site_width}]
+  set px1 [expr {$x1 + 2 * $::site_width}]
+  for {set i [expr {$px0 / $::dbu}]} {$i <= $px1 / $::dbu} {incr i} {
+    if {[dict exists $::occupied [list $y $i]]} {
+      foreach stretch [dict get $::occupied [list $y $i]] {
+        lassign $stretch ox0 ox1 name
+        if {$name ne $self && $px0 < $ox1 && $px1 > $ox0} { return 0 }
+      }
+    }
+    for {set j [expr {$y / $::dbu}]} {$j <= ($y + $::row_height) / $::dbu} {incr j} {
+      if {![dict exists $::m1_buckets [list $j $i]]} continue
+      foreach box [dict get $::m1_buckets [list $j $i]] {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y < $by1 && $y + $::row_height > $by0} { return 0 }
+      }
+    }
+  }
+  foreach entry $::avoid {
+    lassign $entry kind ax0 ay0 ax1 ay1
+    if {$x0 < $ax1 && $x1 > $ax0 && $y < $ay1 && $y + $::row_height > $ay0} { return 0 }
+  }
+  return 1
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set m2_moved 0
+set m2_farthest 0.0
+dict for {number members} $gates {
+  lassign [lindex $clusters $number] cx cy
+  foreach inst $members {
+    set master [$inst getMaster]
+    set shapes [m2_geometry $master]
+    if {![llength $shapes]} continue
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set name [$inst getName]
+    set limit [expr {10 * $dbu}]
+    set candidates_here {}
+    foreach y $row_ys {
+      if {abs($y + $height / 2 - $cy) > $limit} continue
+      foreach segment [dict get $rows $y] {
+        lassign $segment rx0 rx1 orient site
+        set start [expr {$rx0 + max(0, ($cx - $limit - $rx0) / $site) * $site}]
+        for {set x $start} {$x + $width <= min($rx1, $cx + $limit)} {incr x $site} {
+          set distance [expr {hypot($x + $width / 2 - $cx, $y + $height / 2 - $cy)}]
+          if {$distance <= $limit} { lappend candidates_here [list $distance $x $y $orient] }
+        }
+      }
+    }
+    set best ""
+    set taken 0
+    set crossed 0
+    foreach candidate [lsort -real -index 0 $candidates_here] {
+      lassign $candidate distance x y orient
+      if {![site_free $y $x [expr {$x + $width}] $name]} { incr taken; continue }
+      if {![m2_clear $shapes $x $y $orient $height]} { incr crossed; continue }
+      set best [list $x $y $orient]
+      set best_distance $distance
+      break
+    }
+    if {$best eq ""} {
+      error "spares: no free site for $name ([$master getName]) clear of M2 within 10 um of its cluster:\
+        [llength $candidates_here] positions, $taken taken or avoided, $crossed crossing M2"
+    }
+    lassign $best x y orient
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $dbu}]} {$i <= [$box xMax] / $dbu} {incr i} {
+      set key [list [$box yMin] $i]
+      dict set occupied $key [lsearch -all -inline -not -index 2 [dict get $occupied $key] $name]
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    bucket occupied $y $x [expr {$x + $width}] [list $x [expr {$x + $width}] $name]
+    incr m2_moved
+    set m2_farthest [expr {max($m2_farthest, $best_distance)}]
+  }
+}
+puts [format "spares: %d spares with M2 of their own placed clear of release 1.1's M2, at most %.2f um from their cluster's centre" \
+  $m2_moved [expr {$m2_farthest / $dbu}]]
 
 # Each cluster's inputs are split, row by row from the south-west, into
 # as few groups as the fanout limit allows, of equal size, so that a tie
