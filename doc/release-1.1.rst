@@ -139,7 +139,19 @@ SPEF's ``*DATE`` line, so a rebuilt GDS or SPEF has another checksum.
 1.0's open list stand for release 1.1 too: typical-only macro timing and no
 macro GDS, the macro power that the drop analysis rests on, the clock slew
 0.5 ps under its limit on one gated leaf, and DRC on 60 of the 300 windows
-(release 1.1 was checked in the default draw only). The ECO's router ended
+in each draw.
+
+ECO 1 changed cells or wires in 11 of the 300 windows of 10 um
+(``scripts/changed_area.tcl`` against release 1.0's final database).
+Sign-off's own draw checked 3 of them, (1,7), (2,4) and (2,5), counted in
+columns and rows from the south-west. Further draws, each ``signoff run
+signoff/vdu_eco1.toml --only drc --seed N`` on the rebuilt release 1.1
+database, checked the rest: seed 2 (1,4), (1,5) and (1,6); seed 4 (0,4),
+(1,6), (1,7) and (2,3); seed 7 (0,4), (0,5), (0,6) and (2,5); seed 10
+(0,7), (1,4), (1,5) and (2,4). All 11 changed windows have been checked,
+and no draw found a marker (``make eco1-drc-windows``, which lists them
+with ``scripts/drc_windows.py``). Seeds 4, 7 and 10 were chosen from the
+windows that each seed's draw clips, read before its deck ran. The ECO's router ended
 rounds 2 and 3 with a marker against its own blockage, which the check
 after the blockage's removal did not find; sign-off's routing and DRC
 checks pass. Reserved forms of RVV 1.0 other than these five were not

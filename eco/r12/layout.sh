@@ -50,14 +50,27 @@ while :; do
   step eco/r12/check.tcl VDU_INPUT="${work}_route$round.odb" ECO_NETS="${work}_placed_nets.txt" \
     ECO_ROUND=$round ECO_MARKERS="${work}_markers$round.txt"
   [ -s "${work}_markers$round.txt" ] || break
-  if [ $round -ge 6 ]; then
+  if [ $round -ge 8 ]; then
     echo "r12: markers left after $round routing rounds"
     exit 1
   fi
-  markers="$markers ${work}_markers$round.txt"
   next=$((round + 1))
+  # From the second check on, a spare or tie under a marker that outlived
+  # a round is moved (eco/r12/replace.tcl), and the next round also routes
+  # its tie nets.
+  input="${work}_route$round.odb"
+  last="${work}_markers$round.txt"
+  if [ $round -ge 2 ]; then
+    label=replace$round
+    step eco/r12/replace.tcl VDU_INPUT="$input" VDU_OUTPUT="${work}_replace$round.odb" \
+      ECO_NETS="${work}_placed_nets.txt" ECO_LAST="$last" ECO_PREVIOUS="${work}_markers$((round - 1)).txt" \
+      ECO_MOVED_MARKERS="${work}_moved$round.txt"
+    input="${work}_replace$round.odb"
+    last="${work}_moved$round.txt"
+  fi
+  markers="$markers $last"
   label=route$next
-  step eco/r12/route.tcl R12_ROUTE_ITER=10 VDU_INPUT="${work}_route$round.odb" VDU_OUTPUT="${work}_route$next.odb" \
+  step eco/r12/route.tcl R12_ROUTE_ITER=10 VDU_INPUT="$input" VDU_OUTPUT="${work}_route$next.odb" \
     ECO_NETS="${work}_placed_nets.txt" ECO_ROUND=$next ECO_MARKERS="$markers"
   round=$next
 done
