@@ -575,10 +575,11 @@ maps to 116 cells, so the 164 cells bound it.
 Both slots' sources and loads lie in the input stage beside the west edge,
 within a few micrometres of each other. The clusters within reach of them
 (section 11.3) must hold either change by function, with any drive
-strength, for one slot and for both. The reserved encodings need 24 NOR3
-and 24 OR2 for both slots, two of each to a cluster, so at least 12
-clusters lie within 20 um of the mean place of each slot's port and record
-registers. A count of about 1% to 2% of the block's cells then follows
+strength: the clusters within 20 um of the mean place of a slot's port and
+record registers hold that slot's copy, and the clusters within 20 um of
+either slot's hold both copies. The reserved encodings need 24 NOR3 and 24
+OR2 for both slots, two of each to a cluster, so at least 12 clusters lie
+within 20 um of one slot's registers or the other's. A count of about 1% to 2% of the block's cells then follows
 from the reach of section 11.3.
 
 11.3 Places

@@ -45,12 +45,12 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "l
 except = ["spare_*"]
 reason = "the spares and their tie cells are new cells that load no signal net"
 
-# The change's own targets (specification section 11): 44 clusters of 22
-# spares and 4 ties, and one new net for each tie.
+# The change's own targets (specification section 11): 48 clusters of 22
+# spares and 3 ties, and one new net for each tie.
 [[goal]]
 figure = "cells_added"
-min    = 1144
-max    = 1144
+min    = 1200
+max    = 1200
 
 [[goal]]
 figure = "cells_moved"
@@ -66,7 +66,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 176
+max    = 144
 
 # Scan is added after synthesis
 [[inserted]]
