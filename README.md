@@ -35,7 +35,21 @@ There are two releases, both signed off:
   `signoff/vdu_eco1.toml`, which gives **SIGNOFF PASS**
   (`runs/12-eco1.rst`, `doc/release-1.1.rst`).
 
+- **Release 1.2** (open, not signed off) is release 1.1 with 48 clusters of
+  spare cells (1,200 cells: 1,056 spares and 144 tie-low cells) in free
+  sites of its final database, so that a later fix changes metal and vias
+  only (specification section 11, `runs/13-spares.rst`). `make r12-layout`
+  builds it, `make signoff-r12` runs `signoff/vdu_r12.toml` and the own
+  checks. Its tie nets do not yet route clean with every wire of release
+  1.1 held, so it has no sign-off result.
+
 `signoff/pending` is empty.
+
+Open items: release 1.2's routing and sign-off; 36 reserved-encoding forms
+that release 1.1 still accepts (`doc/reserved_forms.rst`, specification
+section 11.6), whose RVV 1.0 section numbers were not checked against the
+standard's text; and the limits listed in section 11 of the integration
+notes.
 
 ## Targets
 
@@ -142,12 +156,15 @@ mean of the 512 `uop_data` output registers. Bank 4 is the farthest.
     make -j2 ci
 
 This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage`,
-the same for ECO 1's patched copy with `signoff/vdu_eco1.toml`
+the same for ECO 1's patched copy with `signoff/vdu_eco1.toml`,
+the reserved-form bench with its table compared to the committed one, the
+spare sizing, the fault cases of the reserved-form bench, the sizing and the
+DRC window list,
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
 netlist, and the fault cases of every own check that reads the placed
-database or no database. From a clean checkout of be72928, with an empty HOME and beside a sign-off run, `.ci/run` took 22 minutes 11 seconds. The fault cases of the
+database or no database. From a clean checkout of 057c363, with an empty HOME and beside a detailed route, `.ci/run` took 25 minutes 11 seconds. The fault cases of the
 abstract, timing model, view SDC and ECO wire checks need the routed block:
 `make test-abstract test-timing-model test-views-sdc test-eco-wires` runs
 them. The layout stops on an
