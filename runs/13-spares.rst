@@ -76,4 +76,31 @@ rounds (``eco/eco1/route.tcl``, with the router capped at 10 iterations by
                                               c30, c36, c39)
    =========================================  =============================================  ==========================================
 
-{{ROUNDS}}
+The build from committed files at the state of this record (``make
+r12-layout``) gave the same placement and the same first two rounds as the
+attempt above, so the stage repeats at 8 threads:
+
+.. table:: Routing rounds of the last build
+
+   =====  ===========  ==========  ========================================================
+   round  nets routed  blockages   check afterwards
+   =====  ===========  ==========  ========================================================
+   1      144          0           43 markers: 19 corner spacing on M2, 11 on M3, 6 M2
+                                   end-of-line keep-out, 4 M2 shorts, 2 M2 spacing, 1 M2
+                                   end-of-line spacing
+   2      31           43          25 markers, 13 cells under ones that round 1 also had
+   =====  ===========  ==========  ========================================================
+
+After the second check, ``eco/r12/replace.tcl`` moved the 13 cells under
+the recurring markers (11 spares, among them the scan flip-flop of cluster
+36, and 2 ties) and named their 13 tie nets for the next round. Round 3
+then stopped with signal 11 in ``dbWire::destroy``: the incremental global
+route around the move had dropped those nets' wires, and ECO 1's round
+destroys the wire of each net that it routes again. ``eco/r12/route.tcl``
+now skips a missing wire; the stage has not been run through again since.
+The moved scan flip-flop was placed by the detailed placer without the M2
+rule of the first placement, which the next round's check has to show.
+
+Open: the rounds to a clean check, the finish (wire comparison,
+extraction, paths before and after, the spares' leakage), sign-off, the
+views and the pictures.

@@ -36,6 +36,8 @@ run 05 uses 4.
                  ECO, sign-off
    12   29daa8c  ECO 1 on run 11,    +7.5       0               +3.6 FF  0         0        12,918
                  GDS, sign-off
+   13   (open)   spares on run 12,   not run    not run         not run  not run   open     not kept
+                 routing rounds
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,

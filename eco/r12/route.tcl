@@ -12,4 +12,13 @@ rename detailed_route eco1_detailed_route
 proc detailed_route {args} {
   eco1_detailed_route {*}$args -droute_end_iter $::env(R12_ROUTE_ITER)
 }
+
+# The incremental global route of eco/r12/replace.tcl drops the wires of a
+# moved cell's tie nets, and ECO 1's round destroys the wire of every net
+# that it routes again, which crashed on the missing wire (signal 11 in
+# dbWire::destroy). A missing wire is skipped.
+rename odb::dbWire_destroy eco1_dbWire_destroy
+proc odb::dbWire_destroy {wire} {
+  if {$wire ne "NULL"} { eco1_dbWire_destroy $wire }
+}
 source [file dirname [info script]]/../eco1/route.tcl
