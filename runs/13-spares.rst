@@ -97,9 +97,14 @@ the recurring markers (11 spares, among them the scan flip-flop of cluster
 then stopped with signal 11 in ``dbWire::destroy``: the incremental global
 route around the move had dropped those nets' wires, and ECO 1's round
 destroys the wire of each net that it routes again. ``eco/r12/route.tcl``
-now skips a missing wire; the stage has not been run through again since.
-The moved scan flip-flop was placed by the detailed placer without the M2
-rule of the first placement, which the next round's check has to show.
+now skips a missing wire. Run by hand on the saved database after the
+move, with the markers and blockages that the stage would give it, round 3
+routed its 15 nets in about 3 minutes, and the check afterwards found 2
+markers (corner spacing: M2 on ``spare_c25_lo2``, M3 on ``spare_c36_lo2``),
+against 16 in the attempt without the move. The moved scan flip-flop was
+placed by the detailed placer without the M2 rule of the first placement;
+that check found no short beside it. The stage itself has not been run
+through again since.
 
 Open: the rounds to a clean check, the finish (wire comparison,
 extraction, paths before and after, the spares' leakage), sign-off, the
