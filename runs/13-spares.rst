@@ -103,8 +103,10 @@ routed its 15 nets in about 3 minutes, and the check afterwards found 2
 markers (corner spacing: M2 on ``spare_c25_lo2``, M3 on ``spare_c36_lo2``),
 against 16 in the attempt without the move. The moved scan flip-flop was
 placed by the detailed placer without the M2 rule of the first placement;
-that check found no short beside it. The stage itself has not been run
-through again since.
+that check found no short beside it. A hand-run round 4 routed the 2
+named nets, and its check left 1 marker, the same corner spacing on
+``spare_c25_lo2`` (M2, 34.41 / 85.99 um), which the stage's move step would
+take next. The stage itself has not been run through again since.
 
 Open: the rounds to a clean check, the finish (wire comparison,
 extraction, paths before and after, the spares' leakage), sign-off, the
