@@ -62,7 +62,7 @@ rounds (``eco/eco1/route.tcl``, with the router capped at 10 iterations by
    attempt                                    what the check found                           what followed
    =========================================  =============================================  ==========================================
    spares legalized into free sites, four     round 1: 94 markers on the tie nets, 43        release 1.1's M1 wires over the former
-   ties a cluster (earlier session)           of them shorts                                 fill are held: placement blockages over
+   ties a cluster (earlier build)             of them shorts                                 fill are held: placement blockages over
                                                                                              them near each cluster
    the same with M1 blockages (1,248 cells)   round 1: 114 markers, 48 of them M2 shorts,    the scan flip-flops, NAND3x2, NOR3x2,
                                               about one a cluster; the router alone saw      XOR2x1 and XNOR2x1 carry M2 of their own
