@@ -145,7 +145,7 @@ package vdu_model_pkg;
     endcase
   endfunction
 
-  function automatic class_e opm_class(logic [5:0] f6, byte form, logic [4:0] vs2, logic [4:0] vs1);
+  function automatic class_e opm_class(logic [5:0] f6, byte form, logic [4:0] vs2, logic [4:0] vs1, bit vm);
     bit v;
     v = (form == "V");
     if (f6 <= 6'h07)
@@ -154,10 +154,11 @@ package vdu_model_pkg;
       return C_V;
     if (f6 == 6'h0E || f6 == 6'h0F)
       return v ? C_NONE : C_V;
+    // vmv.x.s and vmv.s.x, vm set only
     if (f6 == 6'h10) begin
       if (v)
-        return (vs1 == 5'b00000 || vs1 == 5'b10000 || vs1 == 5'b10001) ? C_O : C_NONE;
-      return (vs2 == 5'b00000) ? C_O : C_NONE;
+        return ((vs1 == 5'b00000 && vm) || vs1 == 5'b10000 || vs1 == 5'b10001) ? C_O : C_NONE;
+      return (vs2 == 5'b00000 && vm) ? C_O : C_NONE;
     end
     if (f6 == 6'h12) begin
       if (!v)
@@ -178,8 +179,9 @@ package vdu_model_pkg;
         default:                      return C_NONE;
       endcase
     end
+    // vcompress.vm, vm set only
     if (f6 == 6'h17)
-      return v ? C_V : C_NONE;
+      return (v && vm) ? C_V : C_NONE;
     if (f6 >= 6'h18 && f6 <= 6'h1F)
       return v ? C_O : C_NONE;
     if (f6 >= 6'h20 && f6 <= 6'h27)
@@ -195,7 +197,7 @@ package vdu_model_pkg;
     return C_NONE;
   endfunction
 
-  function automatic class_e opf_class(logic [5:0] f6, byte form, logic [4:0] vs2, logic [4:0] vs1);
+  function automatic class_e opf_class(logic [5:0] f6, byte form, logic [4:0] vs2, logic [4:0] vs1, bit vm);
     bit v;
     v = (form == "V");
     case (f6)
@@ -205,11 +207,12 @@ package vdu_model_pkg;
         return v ? C_R : C_NONE;
       6'h0E, 6'h0F, 6'h17, 6'h21, 6'h27:
         return v ? C_NONE : C_V;
+      // vfmv.f.s and vfmv.s.f, vm set only
       6'h10:
         if (v)
-          return (vs1 == 5'b00000) ? C_O : C_NONE;
+          return (vs1 == 5'b00000 && vm) ? C_O : C_NONE;
         else
-          return (vs2 == 5'b00000) ? C_O : C_NONE;
+          return (vs2 == 5'b00000 && vm) ? C_O : C_NONE;
       6'h12: begin
         if (!v)
           return C_NONE;
@@ -412,6 +415,7 @@ package vdu_model_pkg;
     logic [5:0] f6;
     logic [4:0] vs2;
     logic [4:0] vs1;
+    bit         vm;
     byte        form;
     bit         fp;
     int         s;
@@ -422,15 +426,16 @@ package vdu_model_pkg;
     f6   = insn[31:26];
     vs2  = insn[24:20];
     vs1  = insn[19:15];
+    vm   = insn[25];
     fp   = 0;
     case (insn[14:12])
       3'b000:  begin form = "V"; cls = opi_class(f6, form); end
       3'b100:  begin form = "X"; cls = opi_class(f6, form); end
       3'b011:  begin form = "I"; cls = opi_class(f6, form); end
-      3'b010:  begin form = "V"; cls = opm_class(f6, form, vs2, vs1); end
-      3'b110:  begin form = "X"; cls = opm_class(f6, form, vs2, vs1); end
-      3'b001:  begin form = "V"; cls = opf_class(f6, form, vs2, vs1); fp = 1; end
-      default: begin form = "F"; cls = opf_class(f6, form, vs2, vs1); fp = 1; end
+      3'b010:  begin form = "V"; cls = opm_class(f6, form, vs2, vs1, vm); end
+      3'b110:  begin form = "X"; cls = opm_class(f6, form, vs2, vs1, vm); end
+      3'b001:  begin form = "V"; cls = opf_class(f6, form, vs2, vs1, vm); fp = 1; end
+      default: begin form = "F"; cls = opf_class(f6, form, vs2, vs1, vm); fp = 1; end
     endcase
     if (cls == C_NONE)
       return result;

@@ -148,4 +148,80 @@ package vdu_tb_pkg;
     '{{5'd0, E64, M8},  4'd8, 4'd8, 4'd8, 4'd8, 4'd1}
   };
 
+  // ========================================================================
+  // Encodings with a reserved vm=0 form
+  // ========================================================================
+
+  // The first five have reserved vm=0 forms. The rest share their funct6
+  // and must decode the same with vm clear or set.
+  typedef enum int {
+    R_VMV_X_S,
+    R_VFMV_F_S,
+    R_VMV_S_X,
+    R_VFMV_S_F,
+    R_VCOMPRESS,
+    R_VCPOP,
+    R_VFIRST,
+    R_VMERGE,
+    R_VFMERGE,
+    R_MVV_OTHER,
+    R_FVV_OTHER,
+    R_MVX_OTHER,
+    R_FVF_OTHER
+  } reserved_kind_e;
+
+  localparam int RESERVED_KINDS = 13;
+  localparam int RESERVED_FIRST_NEIGHBOUR = 5;
+
+  function automatic logic [31:0] reserved_probe(reserved_kind_e kind, bit vm, int vd, int vs2, int vs1);
+    case (kind)
+      R_VMV_X_S:   return {6'h10, vm, 5'(vs2), 5'b00000, MVV, 5'(vd), OP_V};
+      R_VFMV_F_S:  return {6'h10, vm, 5'(vs2), 5'b00000, FVV, 5'(vd), OP_V};
+      R_VMV_S_X:   return {6'h10, vm, 5'b00000, 5'(vs1), MVX, 5'(vd), OP_V};
+      R_VFMV_S_F:  return {6'h10, vm, 5'b00000, 5'(vs1), FVF, 5'(vd), OP_V};
+      R_VCOMPRESS: return {6'h17, vm, 5'(vs2), 5'(vs1), MVV, 5'(vd), OP_V};
+      R_VCPOP:     return {6'h10, vm, 5'(vs2), 5'b10000, MVV, 5'(vd), OP_V};
+      R_VFIRST:    return {6'h10, vm, 5'(vs2), 5'b10001, MVV, 5'(vd), OP_V};
+      R_VMERGE:    return {6'h17, vm, 5'(vs2), 5'(vs1), IVV, 5'(vd), OP_V};
+      R_VFMERGE:   return {6'h17, vm, 5'(vs2), 5'(vs1), FVF, 5'(vd), OP_V};
+      R_MVV_OTHER: return {6'h10, vm, 5'(vs2), 5'b00001, MVV, 5'(vd), OP_V};
+      R_FVV_OTHER: return {6'h10, vm, 5'(vs2), 5'b00001, FVV, 5'(vd), OP_V};
+      R_MVX_OTHER: return {6'h10, vm, 5'(vs2) | 5'b00001, 5'(vs1), MVX, 5'(vd), OP_V};
+      default:     return {6'h10, vm, 5'(vs2) | 5'b00001, 5'(vs1), FVF, 5'(vd), OP_V};
+    endcase
+  endfunction
+
+  // Finds the kind and vm of a probe from its encoding; returns 0 for any
+  // other instruction
+  function automatic bit reserved_kind_of(logic [31:0] enc, output reserved_kind_e kind, output bit vm);
+    for (int k = 0; k < RESERVED_KINDS; k++)
+      for (int v = 0; v < 2; v++)
+        if (reserved_probe(reserved_kind_e'(k), 1'(v), enc[11:7], enc[24:20], enc[19:15]) == enc) begin
+          kind = reserved_kind_e'(k);
+          vm   = 1'(v);
+          return 1;
+        end
+    return 0;
+  endfunction
+
+  // Micro-op count from the interface's OPI, OPM and OPF tables, 0 for
+  // illegal. None of these is class X, so vill makes every one illegal.
+  function automatic int reserved_count(reserved_kind_e kind, bit vm, logic [8:0] vtype);
+    int group;
+    bit float_ok;
+    if (vtype[8])
+      return 0;
+    group    = vtype[2] ? 1 : (1 << vtype[1:0]);
+    float_ok = vtype[5:3] == E32 || vtype[5:3] == E64;
+    case (kind)
+      R_VMV_X_S, R_VMV_S_X:   return vm ? 1 : 0;
+      R_VFMV_F_S, R_VFMV_S_F: return (vm && float_ok) ? 1 : 0;
+      R_VCOMPRESS:            return vm ? group : 0;
+      R_VCPOP, R_VFIRST:      return 1;
+      R_VMERGE:               return group;
+      R_VFMERGE:              return float_ok ? group : 0;
+      default:                return 0;
+    endcase
+  endfunction
+
 endpackage
