@@ -32,6 +32,8 @@ module vdu_decode (
   localparam logic [3:0] CLASS_E4 = 4'd10;
   localparam logic [3:0] CLASS_E8 = 4'd11;
   localparam logic [3:0] CLASS_G  = 4'd12;
+  localparam logic [3:0] CLASS_WX = 4'd13;
+  localparam logic [3:0] CLASS_NX = 4'd14;
 
   // ------------------------------------------------------------------------
   // Predecoded fields
@@ -155,7 +157,7 @@ module vdu_decode (
       CLASS_WR: begin
         legal = s != 2'd3;
       end
-      CLASS_W, CLASS_N: begin
+      CLASS_W, CLASS_N, CLASS_WX, CLASS_NX: begin
         legal = (s != 2'd3) && (l != 3);
         total = 1 << wp;
       end
@@ -179,7 +181,10 @@ module vdu_decode (
         legal = 1'b0;
       end
     endcase
-    if (opf && ((rule_class == CLASS_W) || (rule_class == CLASS_N) || (rule_class == CLASS_WR)))
+    // Integer and FP32 conversions have no FP16 operand at SEW 16.
+    if (opf && ((rule_class == CLASS_WX) || (rule_class == CLASS_NX)))
+      legal = legal && ((s == 2'd1) || (s == 2'd2));
+    else if (opf && ((rule_class == CLASS_W) || (rule_class == CLASS_N) || (rule_class == CLASS_WR)))
       legal = legal && (s == 2'd2);
     else if (opf)
       legal = legal && (s >= 2'd2);

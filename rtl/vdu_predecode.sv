@@ -35,6 +35,8 @@ module vdu_predecode (
   localparam logic [3:0] CLASS_E4   = 4'd10;
   localparam logic [3:0] CLASS_E8   = 4'd11;
   localparam logic [3:0] CLASS_G    = 4'd12;
+  localparam logic [3:0] CLASS_WX   = 4'd13;
+  localparam logic [3:0] CLASS_NX   = 4'd14;
 
   // ------------------------------------------------------------------------
   // Fields
@@ -263,10 +265,14 @@ module vdu_predecode (
           case (vs1_field)
             5'b00000, 5'b00001, 5'b00010, 5'b00011, 5'b00110, 5'b00111:
               opf_class = CLASS_V;
-            5'b01000, 5'b01001, 5'b01010, 5'b01011, 5'b01100, 5'b01110, 5'b01111:
+            5'b01000, 5'b01001, 5'b01100, 5'b01110, 5'b01111:
               opf_class = CLASS_W;
-            5'b10000, 5'b10001, 5'b10010, 5'b10011, 5'b10100, 5'b10101, 5'b10110, 5'b10111:
+            5'b01010, 5'b01011:
+              opf_class = CLASS_WX;
+            5'b10010, 5'b10011, 5'b10100, 5'b10101:
               opf_class = CLASS_N;
+            5'b10000, 5'b10001, 5'b10110, 5'b10111:
+              opf_class = CLASS_NX;
             default:
               opf_class = CLASS_NONE;
           endcase
