@@ -268,7 +268,10 @@ module vdu_tracker (
         cur <= rollback_cur;
       else
         cur <= cur + alloc_count;
-      if (flush_valid & (younger[report_ptr] | ~live[report_ptr]))
+      // With every version live and reported, the pointer has wrapped onto
+      // the head, which a flush never removes, so it moves as when nothing
+      // is owed.
+      if (flush_valid & (younger[report_ptr] | all_reported))
         report_ptr <= rollback_cur + 5'd1;
       else if (report_take)
         report_ptr <= report_ptr + 5'd1;
