@@ -147,6 +147,19 @@ module vdu_frontend (
   end
 
   // ------------------------------------------------------------------------
+  // Flush and retire while the units are in reset
+  // ------------------------------------------------------------------------
+  // The reorder buffer is not reset with the block, so a flush or retire
+  // presented while the indication is high is dropped after its port
+  // register. indication_late1 holds the indication of the cycle in which
+  // the register was loaded.
+  logic flush_taken;
+  logic retire_taken;
+
+  assign flush_taken  = flush_valid_q & ~indication_late1;
+  assign retire_taken = retire_valid_q & ~indication_late1;
+
+  // ------------------------------------------------------------------------
   // Flush recovery
   // ------------------------------------------------------------------------
   logic        recover_read;
@@ -162,20 +175,20 @@ module vdu_frontend (
       recover_data <= 1'b0;
       flush_kill   <= 1'b0;
     end else begin
-      recover_read <= flush_valid_q;
-      recover_data <= recover_read & ~flush_valid_q;
-      flush_kill   <= flush_valid_q;
+      recover_read <= flush_taken;
+      recover_data <= recover_read & ~flush_taken;
+      flush_kill   <= flush_taken;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flush_valid_q) begin
+    if (flush_taken) begin
       flush_kill_pos <= kill_pos;
       flush_tag      <= flush_tag_q;
     end
   end
 
-  assign restore     = recover_data & ~recover_read & ~flush_valid_q;
+  assign restore     = recover_data & ~recover_read & ~flush_taken;
   assign head_behind = 11'(q_head - flush_kill_pos) >= 11'd1024;
   assign restore_pos = head_behind ? flush_kill_pos : q_head;
 
@@ -208,7 +221,7 @@ module vdu_frontend (
     .disp_rs2    (disp_rs2),
     .disp_tag    (disp_tag),
     .disp_ready  (disp_ready),
-    .flush_valid (flush_valid_q),
+    .flush_valid (flush_taken),
     .flush_tag   (flush_tag_q),
     .init_done   (init_done),
     .take0       (take0),
@@ -255,7 +268,7 @@ module vdu_frontend (
   logic        alloc1_ff;
   logic [10:0] alloc1_pos;
 
-  assign hold = ~init_done | flush_valid_q | recover_read | recover_data | drain;
+  assign hold = ~init_done | flush_taken | recover_read | recover_data | drain;
 
   vdu_dstage u_dstage (
     .clk           (clk),
@@ -327,9 +340,9 @@ module vdu_frontend (
     .write_pos0   (dec_insn0.pos),
     .write_pos1   (dec_insn1.pos),
     .room         (inflight_room),
-    .retire_valid (retire_valid_q),
+    .retire_valid (retire_taken),
     .retire_tag   (retire_tag_q),
-    .flush_valid  (flush_valid_q),
+    .flush_valid  (flush_taken),
     .flush_tag    (flush_tag_q),
     .pos_idle     (pos_idle),
     .oldest_pos   (oldest_pos),
@@ -380,9 +393,9 @@ module vdu_frontend (
     .cur_vl         (cur_vl),
     .cur_pending    (cur_pending),
     .avail          (version_avail),
-    .retire_valid   (retire_valid_q),
+    .retire_valid   (retire_taken),
     .retire_tag     (retire_tag_q),
-    .flush_valid    (flush_valid_q),
+    .flush_valid    (flush_taken),
     .flush_tag      (flush_tag_q),
     .rolled_back    (rolled_back),
     .rollback_cur   (rollback_cur),
@@ -429,7 +442,7 @@ module vdu_frontend (
     .push_addr2       (push_addr2),
     .push_word2       (push_word2),
     .room             (history_room),
-    .flush_req_valid  (flush_valid_q),
+    .flush_req_valid  (flush_taken),
     .flush_req_addr   (rollback_cur),
     .flush_read_valid (flush_read_valid),
     .flush_read_word  (flush_read_word),
@@ -463,7 +476,7 @@ module vdu_frontend (
     .report_ready   (report_ready),
     .report_version (report_version),
     .report_take    (report_take),
-    .flush_valid    (flush_valid_q),
+    .flush_valid    (flush_taken),
     .flush_tag      (flush_tag_q),
     .rolled_back    (rolled_back),
     .req_valid      (csr_req_valid),
