@@ -14,9 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# scan_en stays high for the whole of shift, so only the chain paths and
-# the ports are timed here. The functional mode times the rest.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here: it is an input with the 5 ns budget of every
+# port, and its tree reaches every scan flop, clock gate and macro enable.
+# The functional paths are timed at the shift period too.
 
 # OCV and macro derates
 set_timing_derate -early 0.95 -cell_delay

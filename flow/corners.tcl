@@ -27,8 +27,9 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN
 #
 # The flow frees scan_en, which the functional SDC holds low, so the chain
 # paths (SI pins) get hold repair beside the functional ones. Hold does not
-# depend on the period. Setup from scan_en is left to the shift mode's 10 ns
-# period, so the flow drops it. Sign-off times each mode with its own SDC.
+# depend on the period. Setup from scan_en is timed in the shift mode, with
+# its 5 ns budget in the 10 ns period, so the flow drops it. Sign-off times
+# each mode with its own SDC.
 set ::func_sdc [file normalize [file dirname [info script]]/../constraints/vdu_func.sdc]
 proc read_flow_sdc {} {
   read_sdc $::func_sdc

@@ -209,7 +209,8 @@ proc nearest_feed {feeds corner x0 y0 low high} {
 # The builder balances each gate's subtree on its own, and left the gated
 # groups from 307 to 410 ps at SS against 388 ps for the free-running flops
 # (run 08). The port registers then lay up to 44 ps from the registers'
-# mean, over the 30 ps that the clock check of sign-off allows for ASAP7.
+# mean. Sign-off's clock check allows 5% of the period (62.5 ps), and an
+# early port register takes its offset off the port's budget.
 # A gate whose flops come early gets a buffer ahead of its clock pin, one a
 # round, until its flops' mean lies within 10 ps of the free-running
 # flops' mean at SS. Moving gates to later tree nets instead did not settle
