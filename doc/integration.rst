@@ -130,22 +130,23 @@ of 0.336 um.
 Every budget is measured from the mean clock arrival at the block's registers
 (section 5). The block was closed with the drivers and loads below, and every
 port is registered inside the block with no logic between the port and its
-register.
+register. The budgets are those of ``func``, and section 5 gives those of
+``shift``.
 
 .. table:: Port budgets
 
-   =====  =============================  ==========  ================  ==================  =========
-   edge   ports                          direction   budget            driver at the port  load (fF)
-   =====  =============================  ==========  ================  ==================  =========
-   west   ``disp_*`` inputs              in          500 ps            BUFx4_ASAP7_75t_L
-   west   ``disp_ready``, ``csr_*``      out         500 ps                                5
-   north  ``rob_*``, ``rst_n``           in          625 ps            BUFx4_ASAP7_75t_L
-   east   ``uop_credit``, ``seq_req_*``  in          560 ps            BUFx4_ASAP7_75t_L
-   east   other ``uop_*``, ``seq_*``     out         560 ps                                5
-   south  ``lsu_*`` inputs               in          625 ps            BUFx4_ASAP7_75t_L
-   south  ``lsu_*`` outputs              out         625 ps                                10
-   south  ``scan_*``                     in and out  5 ns, shift only  BUFx4_ASAP7_75t_L   10
-   =====  =============================  ==========  ================  ==================  =========
+   =====  =================================  ==========  ================  ==================  =========
+   edge   ports                              direction   budget            driver at the port  load (fF)
+   =====  =================================  ==========  ================  ==================  =========
+   west   ``disp_*`` inputs                  in          500 ps            BUFx4_ASAP7_75t_L
+   west   ``disp_ready``, ``csr_*``          out         500 ps                                5
+   north  ``rob_*``, ``rst_n``               in          625 ps            BUFx4_ASAP7_75t_L
+   east   ``uop_credit``, ``seq_req_*``      in          560 ps            BUFx4_ASAP7_75t_L
+   east   other ``uop_*``, ``seq_*``         out         560 ps                                5
+   south  ``lsu_*`` inputs, ``scan_in``      in          625 ps            BUFx4_ASAP7_75t_L
+   south  ``lsu_*`` outputs, ``scan_out``    out         625 ps                                10
+   south  ``scan_en``                        in          5 ns, shift only  BUFx4_ASAP7_75t_L
+   =====  =================================  ==========  ================  ==================  =========
 
 An input budget is the latest arrival that the neighbour may present after
 the clock edge, and an output budget the time that the neighbour needs before
@@ -163,9 +164,9 @@ neighbours keep to it.
    =====================  ==============================================================
    unit                   rule
    =====================  ==============================================================
-   scalar core            holds its dispatch slots while ``disp_ready`` is low, and
-                          sends correct-path instructions only from the cycle after a
-                          flush
+   scalar core            holds its dispatch slots while ``disp_ready`` is low, but may
+                          replace or drop them from the cycle after a flush, and sends
+                          correct-path instructions only from the cycle after a flush
    reorder buffer         retires a vset or fault-only-first load only after its
                           ``csr_`` report, and retire tags only advance
    scalar core            discards ``csr_`` reports of flushed instructions up to the
@@ -175,8 +176,9 @@ neighbours keep to it.
                           its credit, squashes on ``uop_flush``, and drops the block's
                           micro-ops without credit while ``uop_reset`` is high
    load-store unit        reports the final vl with the version that the load carries,
-                          sends no report for a load once its flush has been seen, and
-                          repeats a read that returns pending
+                          sends no report for a load from the cycle after the flush
+                          that removes it is on ``rob_``, and repeats a read that
+                          returns pending
    =====================  ==============================================================
 
 5 Clocking and scan
@@ -227,8 +229,12 @@ clock gate then passes the clock and both enables of every macro are held
 low. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south
 edge, with 567 flip-flops on chains 0, 4, 8 and 12 and 568 on the others
 (9,084 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
-shifted in L cycles earlier, inverted when L is odd. The scan ports have a
-budget of 5 ns in shift and are held by case analysis in ``func``.
+shifted in L cycles earlier, inverted when L is odd.
+
+In ``func``, ``scan_en`` is held at 0 by case analysis, and ``scan_in`` and
+``scan_out`` are timed against the south edge's budgets of 625 ps. In
+``shift`` every port, the scan ports and ``scan_en`` included, is timed at SS
+and FF with input and output budgets of 5 ns.
 
 6 Power
 =======
@@ -277,25 +283,28 @@ alone.
 
 .. table:: Ports during and after a reset of the block
 
-   +--------------------+-----------------------------------------------------------------------+
-   | port               | during reset and after ``rst_n`` rises                                |
-   +====================+=======================================================================+
-   | ``disp_ready``     | low from the first cycle in which the input stage is in reset; rises  |
-   |                    | only after version 0 is written into every history copy               |
-   +--------------------+-----------------------------------------------------------------------+
-   | ``uop_reset``,     | high in the cycle in which ``disp_ready`` falls, until the block is   |
-   | ``lsu_reset``      | ready again                                                           |
-   +--------------------+-----------------------------------------------------------------------+
-   | ``uop_valid``      | low; micro-ops already sent are dropped by the lane sequencer without |
-   |                    | credit while ``uop_reset`` is high                                    |
-   +--------------------+-----------------------------------------------------------------------+
-   | ``uop_credit``,    | ignored while the indication is high and for two cycles after it      |
-   | ``seq_req_valid``, | falls; the credit counter restarts at 48 and pending reads get no     |
-   | ``lsu_req_valid``, | response                                                              |
-   | ``lsu_vl_valid``   |                                                                       |
-   +--------------------+-----------------------------------------------------------------------+
-   | ``csr_valid``      | low; reports of instructions lost with the reset are not sent         |
-   +--------------------+-----------------------------------------------------------------------+
+   +----------------------+-----------------------------------------------------------------------+
+   | port                 | during reset and after ``rst_n`` rises                                |
+   +======================+=======================================================================+
+   | ``disp_ready``       | low from the first cycle in which the input stage is in reset; rises  |
+   |                      | only after version 0 is written into every history copy               |
+   +----------------------+-----------------------------------------------------------------------+
+   | ``uop_reset``,       | high from the cycle in which ``disp_ready`` falls, low from the cycle |
+   | ``lsu_reset``        | in which ``disp_ready`` rises                                         |
+   +----------------------+-----------------------------------------------------------------------+
+   | ``uop_valid``        | low; micro-ops already sent are dropped by the lane sequencer without |
+   |                      | credit while ``uop_reset`` is high                                    |
+   +----------------------+-----------------------------------------------------------------------+
+   | ``uop_credit``,      | ignored while the indication is high and in the first two cycles in   |
+   | ``seq_req_valid``,   | which it is low; the credit counter restarts at 48 and pending reads  |
+   | ``lsu_req_valid``,   | get no response                                                       |
+   | ``lsu_vl_valid``     |                                                                       |
+   +----------------------+-----------------------------------------------------------------------+
+   | ``rob_flush_valid``, | ignored while the indication is high                                  |
+   | ``rob_retire_valid`` |                                                                       |
+   +----------------------+-----------------------------------------------------------------------+
+   | ``csr_valid``        | low; reports of instructions lost with the reset are not sent         |
+   +----------------------+-----------------------------------------------------------------------+
 
 A transfer accepted before ``disp_ready`` falls is lost with the reset, and the
 scalar core treats the reset as a flush of it.
@@ -365,7 +374,8 @@ and at SS and FF it picks different registers. The view names one register
 for both corners, the free-running register whose arrival lies nearest the
 mean at SS and at FF. A gated register is not taken, because OpenSTA passes
 no edge through the kit's ICG while SE is held at 1, so a gated reference
-would have no clock in ``shift``. The reference and its arrival are given
+would have no clock in a shift session that holds ``scan_en`` at 1 by case
+analysis, as the core's own SDC may. The reference and its arrival are given
 below. Each arrival is measured from the ``clk`` pin and lies midway between
 the early and late arrival with the 5% derates, on run 11's final database
 with the views' ``vdu_SS.spef``.
@@ -385,11 +395,12 @@ Its pin name follows the netlist, so a new netlist needs a new SDC from
 ``make views``. Each budget in the view is therefore at most 1.6 ps from
 the budget of the interface specification.
 
-In ``shift``, OpenSTA must read the kit's SEQ libraries without the
-condition ``(ENA) + (!ENA * SE)`` on the ICG's GCLK fall arc, as
-``flow/views/libraries.tcl`` does. With the files as shipped, 8,370 of the
-9,084 registers sit behind a gate that passes no clock, and 1,754 setup and
-hold checks at the ports go untimed.
+A shift session that holds ``scan_en`` at 1 must read the kit's SEQ
+libraries without the condition ``(ENA) + (!ENA * SE)`` on the ICG's GCLK
+fall arc, as ``flow/views/libraries.tcl`` does. With the files as shipped,
+8,370 of the 9,084 registers then sit behind a gate that passes no clock, and
+1,754 setup and hold checks at the ports go untimed. The view SDC of
+``shift`` does not hold ``scan_en``.
 
 ``make check-views-sdc`` reads each view SDC in plain ``sta`` with the
 netlist, the kit's Liberty at SS and the SPEF, and with no other file. It

@@ -69,8 +69,8 @@ below by edge. Slot ``k`` of a two-slot bus occupies bits ``[W*k +: W]``.
    ``lsu_vl_value``         in     9       final vl                                   625 ps
    ``lsu_reset``            out    1       reset indication, south                    625 ps
    ``scan_en``              in     1       scan shift enable                          shift
-   ``scan_in``              in     16      scan chain inputs                          shift
-   ``scan_out``             out    16      scan chain outputs                         shift
+   ``scan_in``              in     16      scan chain inputs                          625 ps
+   ``scan_out``             out    16      scan chain outputs                         625 ps
    =======================  =====  ======  =========================================  ======
 
 The edges are west (``disp_``, ``csr_``), north (``rob_``, ``clk``,
@@ -105,11 +105,12 @@ as younger than a flush of tag ``f``, and the retired tag itself never does.
 Slot ``k`` transfers in a cycle in which ``disp_valid[k]`` and ``disp_ready``
 are both high. Slot 0 is older than slot 1, and ``disp_valid[1]`` is never high
 without ``disp_valid[0]``. While ``disp_ready`` is low the core holds its slots
-unchanged. ``disp_ready`` comes from a register, so it reflects the state at
-the end of the previous cycle, and the block keeps room for two transfers
+unchanged. From the cycle after a flush the core may replace or drop slots
+that it holds. ``disp_ready`` comes from a register, so it reflects the state
+at the end of the previous cycle, and the block keeps room for two transfers
 whenever it is high. ``disp_rs1`` and ``disp_rs2`` carry the values of the
 scalar registers named by the encoding's rs1 and rs2 fields (or of the f
-register for ``.vf`` forms). Unused operands are ignored.
+register for ``.vf`` forms). Unused operands do not affect decode.
 
 3.2 Configuration packets
 -------------------------
@@ -126,7 +127,7 @@ packet format is given in the following table.
    bits        content
    ==========  ===========================================================
    ``[1:0]``   register: 0 mode, 1 rate cap, 2 drain, 3 ignored
-   ``[9:8]``   value
+   ``[9:8]``   value, of which a 1-bit register takes bit 8
    others      ignored
    ==========  ===========================================================
 
@@ -140,13 +141,16 @@ The control registers are listed below. All reset to the value shown.
    mode      1      0       1: an instruction behind a vset is never decoded in the same
                             cycle as the vset
    rate cap  2      3       at most cap + 1 micro-ops leave the cracker per cycle
-   drain     1      0       writing 1 stops decode until the block is empty
+   drain     1      0       writing 1 stops decode until the block is empty, writing 0
+                            has no effect
    ========  =====  ======  ============================================================
 
 A drain packet holds every later entry of the link in the input stage until
 every earlier instruction has been delivered on ``uop_`` and every earlier
 configuration has been reported on ``csr_``. ``csr_drained`` then pulses for
-one cycle and decode resumes. A packet behind a drain waits like an
+one cycle, in the cycle after the last of those micro-ops and reports is on
+its port and no earlier than four cycles after the packet's transfer, and
+decode resumes in the same cycle. A packet behind a drain waits like an
 instruction. ``disp_ready`` falls while the input stage is full.
 
 4 Decode
@@ -231,9 +235,14 @@ class of a legal funct6 sets the micro-op count and extra legality rules.
 
 Every class but X is illegal while ``vill`` is set. OPFVV and OPFVF
 instructions are illegal unless SEW is 32 or 64, and their W, N and WR classes
-unless SEW is 32. In the tables below a funct6 is given in hexadecimal, each
-entry lists the forms in which it is legal, and every funct6 or form not
-listed is illegal. Bit 25 of the encoding is vm.
+unless SEW is 32. Six conversions of OPFVV funct6 0x12 are also legal at
+SEW 16, where their floating-point operand is FP32. They are the W-class
+``vfwcvt.f.xu.v`` and ``vfwcvt.f.x.v`` (vs1 ``01010`` and ``01011``) and the
+N-class ``vfncvt.xu.f.w``, ``vfncvt.x.f.w``, ``vfncvt.rtz.xu.f.w`` and
+``vfncvt.rtz.x.f.w`` (vs1 ``10000``, ``10001``, ``10110`` and ``10111``). In
+the tables below a funct6 is given in hexadecimal, each entry lists the forms
+in which it is legal, and every funct6 or form not listed is illegal. Bit 25
+of the encoding is vm.
 
 OPIVV, OPIVX and OPIVI (V, X and I forms):
 
@@ -339,25 +348,27 @@ The oldest live version is freed once the instruction that made the next
 version has retired and every micro-op carrying the oldest version has been
 returned by a credit or killed. Credits count as returned in delivery order.
 The lane sequencer and the load-store unit must finish their configuration
-reads of a micro-op's version before the sequencer returns its credit.
+reads of a micro-op's version before the sequencer returns its credit. The
+credit may return in the cycle in which the response arrives.
 
 5.3 Fault-only-first loads
 --------------------------
 
 A legal fault-only-first load carries version ``v`` and allocates version
 ``v + 1`` (mod 32), whose vtype is that of ``v`` and whose vl is provisionally
-that of ``v``. Version ``v + 1`` is pending until the load-store unit reports
-the final vl on ``lsu_vl_`` with the version that the load carries (``v``) and
-the load's ROB tag. The block writes the vl into version ``v + 1`` when that
-version is live, pending and was made by that tag, and ignores the report
-otherwise. A report whose vl exceeds the provisional vl is not checked. The
-load-store unit sends no report for a load once the flush that removes it has
-been seen on ``rob_``, because a new load with the same tag and carried version
-can follow, and a stale report would then be taken as its own.
+that of ``v`` when the load is decoded. Version ``v + 1`` is pending until the
+load-store unit reports the final vl on ``lsu_vl_`` with the version that the
+load carries (``v``) and the load's ROB tag. The block writes the vl into
+version ``v + 1`` when that version is live, pending and was made by that tag,
+and ignores the report otherwise. A report whose vl exceeds the provisional
+vl is not checked. The load-store unit sends no report for a load from the
+cycle after the flush that removes it is on ``rob_``, because a new load with
+the same tag and carried version can follow, and a stale report would then be
+taken as its own.
 
-While the current version is pending, a vset with rs1 and rd both x0 waits in
-decode, and the load's ``csr_`` report waits. Reads of a pending version are
-answered at the usual time with ``*_rsp_pending`` high.
+While the current version is pending, a vsetvli or vsetvl with rs1 and rd both
+x0 waits in decode, and the load's ``csr_`` report waits. Reads of a pending
+version are answered at the usual time with ``*_rsp_pending`` high.
 
 6 Micro-ops
 ===========
@@ -391,7 +402,7 @@ The 128-bit micro-op is laid out as follows.
    ``[115]``        last micro-op of the instruction
    ``[116]``        illegal instruction
    ``[117]``        the scalar is the stride
-   ``[118]``        fault-only-first load
+   ``[118]``        legal fault-only-first load
    ``[127:119]``    zero
    ===============  ====================================================
 
@@ -440,10 +451,13 @@ micro-op after the marker belongs to the correct path. The marker is on
 ``uop_`` no later than cycle ``F + 3``.
 
 ``rob_retire_valid`` with ``rob_retire_tag`` retires every instruction up to
-the tag. Retire tags only advance.
+the tag. Retire tags only advance. Instructions other than vsets and
+fault-only-first loads may retire before their micro-ops are delivered.
 
 Decode stalls after a flush until the surviving configuration has been read
-back, and dispatch resumes with it.
+back, and dispatch resumes with it. For a flush on ``rob_`` in cycle ``F``,
+decode holds in cycles ``F + 1`` to ``F + 3`` and resumes in ``F + 4``, and
+``disp_ready`` is high in ``F + 5`` unless decode stalls for another reason.
 
 8 Configuration reads
 =====================
@@ -453,16 +467,23 @@ read port. A request sampled in cycle ``t`` is answered with
 ``*_rsp_valid`` in cycle ``t + 3``, one request per cycle per port. The
 response gives the version's vtype, vl and pending flag as written by the end
 of cycle ``t + 1``. The block never holds a read. A requester repeats a read that
-returned pending, and drops reads of versions that a flush has freed.
+returned pending, and drops reads of versions that a flush has freed. A
+version can be read from the delivery of its first micro-op or from its
+``csr_`` report on. The response to a read of a version that is not live is
+free, and so is the vl of a pending response.
 
 ``csr_`` reports every vset and every legal fault-only-first load once, in
 program order, with the vtype and vl of the version that it made, as soon as
-that version is no longer pending. ``csr_valid`` is high for one cycle per
-report. A report can come before a flush of its instruction. Reports on
-``csr_`` up to cycle ``F + 1`` of a flush seen in cycle ``F`` may belong to
-flushed instructions, and the core discards those. Reports from cycle ``F + 2``
-on never do. The reorder buffer retires a vset or fault-only-first load only
-after its report.
+that version is no longer pending. A fault-only-first load's report is on
+``csr_`` five cycles after its final vl is on ``lsu_vl_``, and a vset's six
+cycles after its transfer on ``disp_`` when decode does not stall. A report
+comes later only while an earlier report is still owed, and one cycle later
+when a flush is on ``rob_`` four cycles before it. ``csr_valid`` is high for
+one cycle per report. A report can come before a flush of its instruction.
+Reports on ``csr_`` up to cycle ``F + 1`` of a flush seen in cycle ``F`` may
+belong to flushed instructions, and the core discards those. Reports from
+cycle ``F + 2`` on never do. The reorder buffer retires a vset or
+fault-only-first load only after its report.
 
 9 History word
 ==============
@@ -492,14 +513,16 @@ therefore low in the first cycle in which the input stage is in reset, and a
 transfer accepted before that is lost. After ``rst_n`` rises the block writes
 version 0 into every history copy, then raises ``disp_ready`` and answers
 reads. ``uop_reset`` and ``lsu_reset`` are port registers reset by the north
-register, so they rise in the cycle in which ``disp_ready`` falls and stay high
-until that point.
+register, so they rise in the cycle in which ``disp_ready`` falls, and they
+fall in the cycle in which ``disp_ready`` rises.
 
 While the indication is high the lane sequencer drops every micro-op that it
 holds from the block and returns no credit for it, and the load-store unit
 cancels its reports. The block ignores ``uop_credit``, ``lsu_vl_valid``,
-``seq_req_valid`` and ``lsu_req_valid`` while the indication is high and for
-two cycles after it falls, and its credit counter restarts at 48.
+``seq_req_valid`` and ``lsu_req_valid`` while the indication is high and in the
+first two cycles in which it is low, and its credit counter restarts at 48.
+The block also ignores ``rob_flush_valid`` and ``rob_retire_valid`` while the
+indication is high.
 
 11 Outcomes where requests meet
 ===============================
@@ -523,9 +546,12 @@ below.
    flush and retire in one cycle                     both applied, retire first
    flush during a history read                       the read is answered with the word as written by the end of
                                                      cycle t + 1; its requester drops it if the version was freed
-   fault-only-first report for a flushed load        ignored
-   second flush before the first completes           each is applied in order; the older tag wins
-   credit or read request in reset                   ignored, and for two cycles after the indication falls
+   fault-only-first report for a flushed load        ignored, and a report sent in the flush's own cycle has no effect
+                                                     either
+   second flush before the first completes           each is applied in order and has its own marker, in order, with
+                                                     its own tag
+   credit or read request in reset                   ignored while the indication is high and in the first two cycles
+                                                     in which it is low
    transfer in the first cycle after reset ends      not possible: ``disp_ready`` rises only after version 0 is
                                                      written
    configuration packet during a flush               applied, since packets are not flushed

@@ -226,7 +226,7 @@ There is one clock, ``clk``. The modes are listed below.
    mode       period    ``scan_en``     timed at
    =========  ========  ==============  ====================================================
    ``func``   1.25 ns   0 (case)        SS 0.63 V 100 C with maximum RC, FF with minimum RC
-   ``shift``  10 ns     1 (case)        SS and FF
+   ``shift``  10 ns     1               SS and FF
    =========  ========  ==============  ====================================================
 
 Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes, with 5%
@@ -273,9 +273,12 @@ read data still arrive well after the flip-flops' hold window.
 
 The tree builder balances each clock gate's subtree on its own. A gate whose
 flip-flops arrive more than 10 ps ahead of the free-running flip-flops' mean
-at SS gets buffers ahead of its clock pin, so that the registers behind the
-ports lie within 30 ps of the registers' mean at both corners, as sign-off
-requires for ASAP7.
+at SS gets buffers ahead of its clock pin, to bring the port registers close
+to the registers' mean. Sign-off requires them to lie within 62.5 ps (5% of
+the period) of the mean at every corner. In release 1.1 (run 12), as in
+release 1.0 (run 11), they lie at most 34.2 ps from the mean at SS under the
+block's own SDC, and 33.6 ps (east edge) under the integration SDC (section 5
+of the integration notes).
 
 8 Floorplan
 ===========

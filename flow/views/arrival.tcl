@@ -18,9 +18,9 @@ read_sdc $::env(VIEW_SDC)
 # Registers behind a clock gate
 # --------------------------------------------------------------------------
 
-# The kit's ICG passes no edge in OpenSTA while SE is held at 1, so in an
-# integrator's shift session a gated register has no clock. The table marks
-# them, and the hand-off SDC takes its reference from the others.
+# The kit's ICG passes no edge in OpenSTA while SE is held at 1, so in a
+# shift session that holds scan_en a gated register has no clock. The table
+# marks them, and the hand-off SDC takes its reference from the others.
 proc behind_gate {net} {
   set name [get_full_name $net]
   if {[dict exists $::behind $name]} { return [dict get $::behind $name] }

@@ -28,8 +28,9 @@ foreach line [split $text \n] {
 # --------------------------------------------------------------------------
 
 # OpenSTA passes no edge through the kit's ICG while SE is held at 1, so
-# the shift mode reads the SEQ libraries from copies without that condition
-# (flow/views/libraries.tcl), as an integrator must too.
+# the SEQ libraries are read from copies without that condition
+# (flow/views/libraries.tcl), as an integrator whose shift SDC holds
+# scan_en must do too.
 set seq_dir [expr {[info exists ::env(CHECK_SEQ_DIR)] ? $::env(CHECK_SEQ_DIR) : $lib_dir}]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {

@@ -4,9 +4,9 @@
 
 # OpenSTA passes no clock edge through an ICG whose GCLK fall arc keeps its
 # condition (ENA) + (!ENA * SE) once SE is held at 1, so every gated
-# register goes untimed in shift. Each SEQ library is therefore read from a
-# copy in the scratch folder without that condition, which changes nothing
-# in the functional mode.
+# register goes untimed in a shift session that holds scan_en. Each SEQ
+# library is therefore read from a copy in the scratch folder without that
+# condition, which changes no timing while SE is free or held at 0.
 proc read_corner_libraries {platform corner scratch} {
   source $platform/liberty_suppressions.tcl
   set lib_dir $platform/lib/NLDM
