@@ -532,69 +532,6 @@ what the views and figures can be used for.
                                     (release 1.1 notes, section 5)
    LVS                              the kit has no LVS deck: sign-off traces the        no device-level comparison was made
                                     GDS's metal and vias to the cells' pins
+   spare cells                      the block carries none                              a fix after the base masks are made needs
+                                                                                        new cells, and so new base layers
    ===============================  ==================================================  ==============================================
-
-12 Spare cells
-==============
-
-Release 1.2, not yet signed off, is release 1.1 with 48 clusters of spare
-cells added to its signed layout (specification section 11), so that a fix
-found after the base masks are made changes metal and vias alone. The spares load no signal
-net, and no cell or wire of release 1.1 changed.
-
-12.1 The spare list
--------------------
-
-``views/r12/vdu_spares.txt`` lists every spare and tie cell of release 1.2:
-its name, master, cluster, lower-left corner in um, orientation, and its
-pins with their tie net (a spare's inputs, a tie's output). It is generated
-by ``scripts/spare_list.tcl`` from release 1.2's final database
-(``make r12-views``), and sign-off's rebuilt check compares the committed
-file with a fresh one. A spare is named ``spare_cNN_gK``, a tie
-``spare_cNN_tieK`` and a tie net ``spare_cNN_loK``, with NN the cluster.
-
-Each cluster holds the 22 spares of the specification's mix table (section
-11.1) and three TIELOx1 cells, each driving at most 18 of the cluster's 53
-inputs. Clusters of even number hold the smaller drive of BUF, NAND3, NOR3,
-AND2, OR2, XOR2, XNOR2 and the scan flip-flop, those of odd number the
-larger. Every flip-flop of the block lies within 20 um of a cluster's
-centre, within 18 um in the input stage, stage D, the tracker and the
-cracker, and within 33 um inside a macro channel. 12 clusters lie within
-20 um of the dispatch port and record registers of either slot, 11 of slot
-0's and 7 of slot 1's; they hold ECO 1's change or the reserved-encoding
-change (section 11.2 of the specification) for both slots.
-
-12.2 Using a spare
-------------------
-
-A fix disconnects the spare's inputs from their tie net, connects its
-inputs and output to the nets of the fix, and routes only those nets with
-every other wire held, by the method of ``eco/r12/route.tcl`` and
-``eco/r12/check.tcl``: each routing round is followed by the router's own
-check over the changed area, and ``flow/wires.tcl`` shows that every other
-net kept its wire. A tie whose loads are all taken stays in place.
-
-The clusters hold tie-low cells only. An input that a fix leaves unused
-may stay on its tie net where a 0 there leaves the gate's function of its
-used inputs intact: any input of NOR, OR, XOR and XNOR, an input of an OR
-group of an OAI gate, or a whole AND group of an AOI gate. Elsewhere it is
-joined to a used input of the same gate.
-
-The scan flip-flops, NAND3x2, NOR3x2, XOR2x1 and XNOR2x1 carry M2 inside
-the cell. They were placed where release 1.1 has no M2 wire over that M2,
-so a fix that moves one of them must keep to the same rule.
-
-A spare flip-flop joins the clock tree on the net of the nearest clock
-buffer that drives flip-flops of the same clock gate, and the scan chain of
-its nearest chain flip-flop, as section 11.5 of the specification gives.
-That chain is then one flip-flop longer, its output's inversion changes,
-and the chain table of section 5 and the scan-shift check follow the new
-length. The kit's scan flip-flops have no reset.
-
-12.3 Timing and power
----------------------
-
-The spares' inputs are held low, so they switch nothing, and the tie nets
-load no signal net, so release 1.2's timing can differ from release 1.1's
-only through re-extraction. Release 1.2 is not yet signed off, and its
-timing, leakage and IR figures are not yet given here.

@@ -483,11 +483,11 @@ so flat timing across levels is the level's own timing.
 11 Spare cells
 ==============
 
-Release 1.2 adds clusters of spare cells to the signed layout of release
-1.1, so that a fix found after the base masks are made changes metal and
-vias only. The spares load no signal net and change no function. The
-clusters are placed by ``eco/r12/spares.tcl`` from the rules below, which
-``eco/r12/plan.tcl`` holds.
+This section is the plan for clusters of spare cells, so that a fix found
+after the base masks are made changes metal and vias only. No release
+carries them yet. The stage in ``eco/r12/`` adds them to release 1.1's
+final database by the rules below, and its tie nets have not routed clean
+(run 13). The spares load no signal net and change no function.
 
 11.1 Mix
 --------
@@ -650,13 +650,12 @@ integration notes follow the new length.
 
 RVV 1.0 reserves some encodings through the instruction's own fields,
 whatever vtype is. The document *VDU vector decode unit: reserved
-encodings* gives each such form with its decode in releases 1.0 and 1.1,
-found by the reserved-form bench (``make reserved-forms``), which drives
-every encoding of each form through the RTL and the reference model. Release
-1.2 changes no decode. The forms that release 1.1 accepts are open items of
-this specification.
+encodings* gives each such form with the block's decode of it, found by
+the reserved-form bench (``make reserved-forms``), which drives every
+encoding of each form through the RTL and the reference model. The forms
+that the block accepts are open items of this specification.
 
-.. table:: Open items: reserved encodings that release 1.1 accepts
+.. table:: Open items: reserved encodings that the block accepts
 
    ==============================================  =====================================================
    rule                                            forms
