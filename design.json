@@ -57,10 +57,10 @@
       "+test=vset +seed=1",
       "+test=dequeue",
       "+test=flush +seed=1",
-      "+test=versions",
-      "+test=reset +seed=1",
+      "+test=versions,ring_flush",
+      "+test=reset,reset_rob +seed=1",
       "+test=config +seed=1",
-      "+test=illegal +seed=1",
+      "+test=illegal,convert +seed=1",
       "+test=ff +seed=1",
       "+test=reads +seed=2"
     ]

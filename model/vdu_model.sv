@@ -244,6 +244,17 @@ package vdu_model_pkg;
     endcase
   endfunction
 
+  // vfwcvt.f.xu.v, vfwcvt.f.x.v, vfncvt.xu.f.w, vfncvt.x.f.w and the rtz
+  // forms of the last two
+  function automatic bit int_fp32_convert(logic [5:0] f6, byte form, logic [4:0] vs1);
+    if (f6 != 6'h12 || form != "V")
+      return 0;
+    case (vs1)
+      5'b01010, 5'b01011, 5'b10000, 5'b10001, 5'b10110, 5'b10111: return 1;
+      default:                                                     return 0;
+    endcase
+  endfunction
+
   // ========================================================================
   // Decode
   // ========================================================================
@@ -454,10 +465,17 @@ package vdu_model_pkg;
 
     s    = vtype[5:3];
     lmul = lmul_log(vtype[2:0]);
-    if (fp && s < 2)
-      return result;
-    if (fp && (cls == C_W || cls == C_N || cls == C_WR) && s != 2)
-      return result;
+
+    // Conversions between integers and FP32 have no FP16 operand at SEW 16
+    if (fp && int_fp32_convert(f6, form, vs1)) begin
+      if (s != 1 && s != 2)
+        return result;
+    end else begin
+      if (fp && s < 2)
+        return result;
+      if (fp && (cls == C_W || cls == C_N || cls == C_WR) && s != 2)
+        return result;
+    end
 
     result.kind = K_NORMAL;
     case (cls)
@@ -673,6 +691,7 @@ package vdu_model_pkg;
     int         retire_ptr;
     bit         mode;
     int         cap;
+    bit         indication;
 
     function new();
       reset(0);
@@ -698,7 +717,13 @@ package vdu_model_pkg;
       marker_seen.delete();
       flush_cycle.delete();
       flush_tag.delete();
-      flushes = 0;
+      flushes    = 0;
+      indication = 1;
+    endfunction
+
+    // Reset indication falls: flush and retire act again from this cycle
+    function void ready(int cycle);
+      indication = 0;
     endfunction
 
     function Ver allocate(Insn maker);
@@ -759,8 +784,11 @@ package vdu_model_pkg;
       endcase
     endfunction
 
+    // Ignored while the reset indication is high
     function void retire(logic [7:0] tag, int cycle);
       int i;
+      if (indication)
+        return;
       for (i = retire_ptr; i < prog.size(); i++) begin
         if (prog[i].flushed || prog[i].retired)
           continue;
@@ -772,9 +800,11 @@ package vdu_model_pkg;
         retire_ptr++;
     endfunction
 
-    // Returns the flush's index
+    // Returns the flush's index, or -1 while the reset indication is high
     function int flush(logic [7:0] tag, int cycle);
       int id;
+      if (indication)
+        return -1;
       id = flushes;
       flushes++;
       marker_seen.push_back(0);

@@ -279,6 +279,23 @@ module vdu_tb;
   int          probe_position;
   bit          probe_after_reset;
 
+  // Report wait bound, off at 0
+  int          report_bound;
+  int          report_wait_max;
+  int          report_late_id;
+  int          last_report_cycle;
+  int          last_drained_cycle;
+
+  // Flush and retire driven in given cycles, reset window included; a tag
+  // of -1 is the core's retire tag at that point
+  typedef struct {
+    int cycle;
+    bit flush;
+    int tag;
+  } rob_plan_t;
+
+  rob_plan_t   rob_plan[$];
+
   // ========================================================================
   // Clock and input drive
   // ========================================================================
@@ -568,8 +585,41 @@ module vdu_tb;
       fail($sformatf("csr_ report of tag %02x, behind a drain, before csr_drained", insn.tag));
     insn.reported     = 1;
     insn.report_cycle = cyc;
-    if (!insn.flushed)
+    if (!insn.flushed) begin
       anchor(insn.made);
+      if (!drain_blocks(insn))
+        report_wait_max = max2(report_wait_max, cyc - report_since(insn));
+      last_report_cycle = cyc;
+    end
+  endfunction
+
+  // A report owed is due from the latest of its transfer, the previous
+  // report, the latest flush, the latest csr_drained and, for a
+  // fault-only-first load, its final vl
+  function automatic int report_since(Insn insn);
+    int since;
+    since = max2(insn.cycle, last_report_cycle);
+    since = max2(since, last_drained_cycle);
+    if (model.flushes > 0)
+      since = max2(since, model.flush_cycle[model.flushes - 1]);
+    if (insn.kind == K_FF)
+      since = max2(since, insn.made.report_applied ? insn.made.report_cycle : cyc);
+    return since;
+  endfunction
+
+  // The oldest report owed must come within report_bound cycles
+  function automatic void check_report_wait();
+    for (int i = csr_ptr; i < model.prog.size(); i++) begin
+      Insn insn;
+      insn = model.prog[i];
+      if (!insn.needs_report() || insn.flushed || insn.reported)
+        continue;
+      if (!drain_blocks(insn) && cyc - report_since(insn) > report_bound && insn.id != report_late_id) begin
+        report_late_id = insn.id;
+        fail($sformatf("no csr_ report of tag %02x within %0d cycles", insn.tag, report_bound));
+      end
+      return;
+    end
   endfunction
 
   function automatic void receive_drained();
@@ -579,6 +629,7 @@ module vdu_tb;
       return;
     end
     boundary = drain_boundary.pop_front();
+    last_drained_cycle = cyc;
     for (int i = 0; i < boundary && i < model.prog.size(); i++) begin
       Insn insn;
       insn = model.prog[i];
@@ -826,7 +877,15 @@ module vdu_tb;
       on_reset();
 
     if (!block_ready()) begin
+      // Flush and retire in reset go to the model, which ignores them
+      if (reset_fall >= 0 && cyc > reset_fall) begin
+        if (rob_retire_valid)
+          model.retire(rob_retire_tag, cyc);
+        if (rob_flush_valid)
+          void'(model.flush(rob_flush_tag, cyc));
+      end
       garbage_inputs();
+      plan_rob_inputs();
       return;
     end
 
@@ -911,6 +970,8 @@ module vdu_tb;
     end
     if (csr_drained === 1'b1)
       receive_drained();
+    if (report_bound > 0)
+      check_report_wait();
 
     // Read ports
     judge_responses("seq", seq_rsp_valid, seq_rsp_pending, seq_rsp_vtype, seq_rsp_vl, seq_issued, seq_queue);
@@ -923,7 +984,30 @@ module vdu_tb;
     sequencer_next();
     lsu_next();
     core_next();
+    plan_rob_inputs();
   endtask
+
+  function automatic void plan_rob_inputs();
+    rob_plan_t kept[$];
+    foreach (rob_plan[i]) begin
+      if (rob_plan[i].cycle < cyc + 1) begin
+        fail($sformatf("planned rob_ input for cycle %0d not driven", rob_plan[i].cycle));
+        continue;
+      end
+      if (rob_plan[i].cycle > cyc + 1) begin
+        kept.push_back(rob_plan[i]);
+        continue;
+      end
+      if (rob_plan[i].flush) begin
+        nx_flush_valid = 1;
+        nx_flush_tag   = (rob_plan[i].tag < 0) ? retire_tag : 8'(rob_plan[i].tag);
+      end else begin
+        nx_retire_valid = 1;
+        nx_retire_tag   = (rob_plan[i].tag < 0) ? retire_tag : 8'(rob_plan[i].tag);
+      end
+    end
+    rob_plan = kept;
+  endfunction
 
   // ========================================================================
   // Reset handling in the models
@@ -961,8 +1045,11 @@ module vdu_tb;
     for (int i = 2; i <= 6; i++)
       returned_at[cyc - i] = 0;
     model.slots[0].anchor_cycle = cyc;
-    uop_position = 0;
-    last_progress = cyc;
+    model.ready(cyc);
+    uop_position       = 0;
+    last_progress      = cyc;
+    last_report_cycle  = cyc;
+    last_drained_cycle = cyc;
   endfunction
 
   // Inputs while the block is in reset: the core keeps its slots, and in the
@@ -2139,7 +2226,7 @@ module vdu_tb;
       nx_rst_n = 0;
       run(lengths[round]);
       nx_rst_n = 1;
-      while (ready_cycle < 0 && cyc < reset_rise + 80)
+      while (ready_cycle < 0 && cyc < reset_fall + 100)
         step();
       probe_after_reset = 1;
       run(4);
@@ -2886,8 +2973,565 @@ module vdu_tb;
   endtask
 
   // ========================================================================
+  // VFUNARY0 conversions
+  // ========================================================================
+
+  // Places of a probe: slot 0, slot 1 behind another instruction, slot 1
+  // behind a vset
+  localparam int CONVERT_PLACES = 3;
+
+  // vs1 codes seen, by row and place
+  logic [31:0] convert_codes[CONVERT_ROWS][CONVERT_PLACES];
+  int          convert_judged;
+
+  function automatic logic [31:0] convert_probe(int code);
+    return vunary(VFUNARY0, FVV, 5'(code), rnd(0, 31), rnd(0, 31), 1'(rnd(0, 1)));
+  endfunction
+
+  function automatic bit is_convert_probe(logic [31:0] enc);
+    return enc[31:26] == VFUNARY0 && enc[14:12] == FVV && enc[6:0] == OP_V;
+  endfunction
+
+  function automatic void push_convert_vset(int row);
+    push(vsetvli(1, 2, convert_vtype(row)), 64'(rnd(0, 300)), 64'd0, 1);
+  endfunction
+
+  // Row of the vsetvli that made a version, -1 for any other maker
+  function automatic int convert_row_of(Ver version);
+    logic [31:0] enc;
+    if (version.maker == null)
+      return -1;
+    enc = version.maker.enc;
+    if (enc[6:0] != OP_V || enc[14:12] != 3'b111 || enc[31])
+      return -1;
+    foreach (CONVERT_CASES[row])
+      if (enc[30:20] == convert_vtype(row))
+        return row;
+    return -1;
+  endfunction
+
+  function automatic logic [8:0] convert_expected_vtype(int row);
+    return CONVERT_CASES[row].vill ? VTYPE_VILL : {1'b0, convert_vtype(row)[7:0]};
+  endfunction
+
+  // The model's decode of the vsets and probes against the typed-in table
+  function automatic void check_convert_model();
+    int checked;
+    checked = 0;
+    foreach (CONVERT_CASES[row]) begin
+      decode_t    result;
+      logic [8:0] vtype;
+      result = decode(vsetvli(1, 2, convert_vtype(row)), 64'd20, 64'd0, 9'h010);
+      vtype  = convert_expected_vtype(row);
+      if (result.kind != K_VSET || result.vtype != vtype)
+        fail($sformatf("model decodes the vset of row %0d to vtype %03x, expected %03x", row, result.vtype, vtype));
+      for (int code = 0; code < 32; code++) begin
+        int want;
+        result = decode(convert_probe(code), rnd64(), rnd64(), vtype);
+        want   = convert_count(row, 5'(code));
+        if (result.kind != (want == 0 ? K_ILLEGAL : K_NORMAL) || result.count != (want == 0 ? 1 : want))
+          fail($sformatf("model decodes vs1 code %05b under vtype %03x as kind %0d with %0d micro-ops, expected %0d (0 is illegal)",
+                         code, vtype, result.kind, result.count, want));
+        checked++;
+      end
+    end
+    $display("conversion table: %0d cases checked against the model", checked);
+  endfunction
+
+  // Every probe from program index 'first' on against the typed-in table.
+  // Its micro-op words were compared with the model's as they left.
+  function automatic void judge_convert(int first);
+    for (int i = first; i < model.prog.size(); i++) begin
+      Insn        insn;
+      logic [4:0] code;
+      int         row;
+      int         want;
+      int         place;
+      insn = model.prog[i];
+      if (!is_convert_probe(insn.enc) || insn.flushed)
+        continue;
+      code = insn.enc[19:15];
+      row  = convert_row_of(insn.carried);
+      if (row < 0) begin
+        fail($sformatf("probe %08x tag %02x behind a version that no row's vset made", insn.enc, insn.tag));
+        continue;
+      end
+      want = convert_count(row, code);
+      if (insn.carried.vtype !== convert_expected_vtype(row))
+        fail($sformatf("probe %08x tag %02x under vtype %03x, expected %03x", insn.enc, insn.tag,
+                       insn.carried.vtype, convert_expected_vtype(row)));
+      if (insn.kind != (want == 0 ? K_ILLEGAL : K_NORMAL) || insn.count != (want == 0 ? 1 : want) || insn.made != null)
+        fail($sformatf("probe %08x tag %02x under vtype %03x: kind %0d, %0d micro-ops, expected %0d (0 is illegal)",
+                       insn.enc, insn.tag, insn.carried.vtype, insn.kind, insn.count, want));
+      if (insn.delivered != insn.count)
+        fail($sformatf("probe %08x tag %02x: %0d of %0d micro-ops delivered", insn.enc, insn.tag, insn.delivered,
+                       insn.count));
+      place = 0;
+      if (i > 0 && model.prog[i - 1].cycle == insn.cycle)
+        place = (model.prog[i - 1].kind == K_VSET) ? 2 : 1;
+      convert_codes[row][place][code] = 1'b1;
+      convert_judged++;
+    end
+  endfunction
+
+  // Every vs1 code of OPFVV funct6 0x12 under every SEW and LMUL, behind a
+  // vset of the same cycle whose previous vtype differs, then in both slots
+  task automatic test_convert();
+    int codes[$];
+    int first;
+    int missing;
+    check_convert_model();
+
+    // Every row in turn
+    tag_gap_max    = 0;
+    convert_judged = 0;
+    foreach (convert_codes[row, place])
+      convert_codes[row][place] = '0;
+    push_vset(E32, M1);
+    wait_done(2000, "vset before the conversions");
+    foreach (CONVERT_CASES[row]) begin
+      int other;
+      first = model.prog.size();
+      other = (row + 11) % CONVERT_ROWS;
+      codes.delete();
+      for (int code = 0; code < 32; code++)
+        codes.push_back(code);
+      codes.shuffle();
+      foreach (codes[i]) begin
+        push_convert_vset(row);
+        push(convert_probe(codes[i]));
+        push_convert_vset(other);
+        push_op(6'h00, IVV);
+      end
+      push_convert_vset(row);
+      push_op(6'h00, IVV);
+      foreach (codes[i])
+        push(convert_probe(codes[i]));
+      push_op(6'h00, IVV);
+      foreach (codes[i])
+        push(convert_probe(codes[i]));
+      push_op(6'h00, IVV);
+      wait_done(4000, "conversions");
+      judge_convert(first);
+    end
+
+    // Codes, rows and places
+    missing = 0;
+    foreach (convert_codes[row, place])
+      missing += $countones(~convert_codes[row][place]);
+    foreach (CONVERT_CASES[row])
+      if (convert_codes[row][0] !== '1 || convert_codes[row][1] !== '1 || convert_codes[row][2] !== '1)
+        $display("row %0d: codes seen %08x in slot 0, %08x in slot 1, %08x in slot 1 behind a vset", row,
+                 convert_codes[row][0], convert_codes[row][1], convert_codes[row][2]);
+    $display("conversions: %0d probes judged, %0d combinations of code, row and place missing", convert_judged, missing);
+    expect_true(missing == 0, $sformatf("%0d combinations of code, row and place never seen", missing));
+    audit_credits("after the conversions");
+  endtask
+
+  // ========================================================================
+  // Flush with every version live
+  // ========================================================================
+
+  localparam int MAKER_VSET  = 0;
+  localparam int MAKER_FF    = 1;
+  localparam int MAKER_MIXED = 2;
+
+  // A vset reports six cycles after its transfer, one more with a flush
+  // four cycles before, and a fault-only-first load five after its final vl
+  localparam int RING_REPORT_BOUND = 7;
+
+  // Start, kind, makers, depth, retired, held, after, drain and width of
+  // ring_case below. The last two leave one version free.
+  localparam int RING_CASES[14][9] = '{
+    '{13, MAKER_VSET,  31,  1,  0, 0, MAKER_VSET, 0, 2},
+    '{31, MAKER_VSET,  31, 31,  0, 0, MAKER_FF,   1, 2},
+    '{5,  MAKER_FF,    31, 20,  0, 0, MAKER_VSET, 0, 1},
+    '{20, MAKER_FF,    31, 31,  0, 0, MAKER_FF,   1, 2},
+    '{27, MAKER_MIXED, 31,  7,  0, 0, MAKER_VSET, 1, 2},
+    '{24, MAKER_MIXED, 31,  2,  0, 0, MAKER_FF,   0, 1},
+    '{16, MAKER_VSET,  31, 11, 10, 1, MAKER_VSET, 1, 2},
+    '{2,  MAKER_FF,    31, 26,  5, 1, MAKER_FF,   0, 1},
+    '{7,  MAKER_VSET,  31, 31,  0, 1, MAKER_VSET, 1, 2},
+    '{0,  MAKER_VSET,  31, 16,  0, 0, MAKER_VSET, 1, 1},
+    '{11, MAKER_VSET,  32,  5,  0, 0, MAKER_VSET, 1, 2},
+    '{19, MAKER_FF,    32, 32,  0, 0, MAKER_VSET, 0, 2},
+    '{9,  MAKER_VSET,  30, 10,  0, 0, MAKER_VSET, 1, 2},
+    '{30, MAKER_FF,    30, 30,  0, 0, MAKER_FF,   0, 2}
+  };
+
+  function automatic void push_maker(int kind, int index);
+    if (kind == MAKER_VSET || (kind == MAKER_MIXED && index % 2 == 0))
+      push(vsetvli(1, 1, {3'b000, vtypei(E8, M1)}), 64'(index + 1), 64'd0, 1);
+    else
+      push(vmem(0, 0, 2'b00, 5'b10000, rnd(1, 31), width_code(0), rnd(0, 31)));
+  endfunction
+
+  // Leaves 'version' current and the only live version, at e8 m1
+  task automatic ring_start(int version);
+    int count;
+    auto_retire = 1;
+    seq_hold    = 0;
+    wait_done(4000, "work before the ring fill");
+    count = (version - model.current.slot + 32) % 32;
+    if (count == 0)
+      count = 32;
+    for (int i = 0; i < count; i++)
+      push(vsetvli(1, 1, {3'b000, vtypei(E8, M1)}), 64'd32, 64'd0, 1);
+    wait_done(4000, "vsets up to the ring's first version");
+    expect_true(model.current.slot == version && model.live_count() == 1,
+                $sformatf("ring starts at version %0d with %0d live, expected version %0d alone",
+                          model.current.slot, model.live_count(), version));
+  endtask
+
+  // From version 'start', 'makers' makers of 'kind' fill the ring and are
+  // reported, except a 32nd, which waits for a free version. The oldest
+  // 'retired' of them retire, and with 'held' the sequencer holds the credit
+  // of a micro-op of the start version. The flush then removes the youngest
+  // 'depth' versions, every unretired one when depth is makers - retired,
+  // which is the flush with the retired tag. A maker of kind 'after' and a
+  // vadd follow in the cycles after the flush, then with 'drain' a drain
+  // packet, and a vset and a vadd.
+  task automatic ring_case(int start, int kind, int makers, int depth, int retired, bit held, int after,
+                           bit drain, int width);
+    int         first;
+    int         reports;
+    int         reportable;
+    int         remade_index;
+    int         flush_cycle_at;
+    logic [7:0] tag;
+    Insn        remade;
+
+    ring_start(start);
+    report_wait_max = 0;
+    auto_retire     = 0;
+    core_width      = width;
+    seq_hold        = held;
+
+    // Ring fill
+    if (held)
+      push_op(6'h00, IVV);
+    first = model.prog.size() + (held ? 1 : 0);
+    for (int i = 0; i < makers; i++)
+      push_maker(kind, i);
+
+    // Every maker with a version reported
+    reportable = (makers > 31) ? 31 : makers;
+    reports    = 0;
+    for (int wait_cycles = 0; wait_cycles < 800 && reports < reportable; wait_cycles++) begin
+      step();
+      reports = 0;
+      for (int i = first; i < model.prog.size(); i++)
+        reports += model.prog[i].reported;
+    end
+    run(4);
+    reports = 0;
+    for (int i = first; i < model.prog.size(); i++)
+      reports += model.prog[i].reported;
+    expect_true(reports == reportable,
+                $sformatf("%0d of %0d makers reported before the flush, expected %0d", reports, makers, reportable));
+    expect_true(model.live_count() == makers + 1,
+                $sformatf("%0d versions live before the flush, expected %0d", model.live_count(), makers + 1));
+    if (held) begin
+      retire_request     = 1;
+      retire_request_tag = model.prog[retired > 0 ? first + retired - 1 : first - 1].tag;
+      step();
+      run(8);
+      expect_true(model.live_count() == makers + 1, "a version freed while the sequencer holds a credit of the oldest");
+    end
+    run(rnd(1, 12));
+
+    // Flush, then work from the next cycle on
+    if (depth == makers - retired)
+      tag = retire_tag;
+    else
+      tag = model.prog[first + makers - depth - 1].tag;
+    flush_at(tag);
+    step();
+    remade_index   = model.prog.size();
+    flush_cycle_at = cyc + 1;
+    report_bound   = RING_REPORT_BOUND;
+    if (after == MAKER_VSET)
+      push(vsetvli(1, 1, {3'b000, vtypei(E16, M1)}), 64'd77, 64'd0, 1);
+    else
+      push_maker(MAKER_FF, 0);
+    push(opv(6'h00, IVV, 1, 2, 3));
+    if (drain)
+      push_packet(2, 1);
+    push(vsetvli(1, 1, {3'b000, vtypei(E32, M2)}), 64'(rnd(1, 40)), 64'd0, 1);
+    push_op(6'h00, IVV);
+    run(3);
+    auto_retire = 1;
+    if (held) begin
+      run(40);
+      seq_hold = 0;
+    end
+    wait_done(2000, "work after the flush of a full ring");
+    report_bound = 0;
+
+    // The version made after the flush is the survivor's successor
+    remade = model.prog[remade_index];
+    expect_true(remade.cycle == flush_cycle_at + 1, $sformatf("maker after the flush transferred in cycle %0d, expected %0d",
+                                                              remade.cycle, flush_cycle_at + 1));
+    expect_true(!remade.flushed && remade.reported, $sformatf("maker of tag %02x after the flush never reported", remade.tag));
+    expect_true(remade.made.slot == (start + makers - depth + 1) % 32,
+                $sformatf("maker after the flush made version %0d, expected %0d", remade.made.slot,
+                          (start + makers - depth + 1) % 32));
+    expect_true(drain_boundary.size() == 0, "drain behind the flush never completed");
+    $display("ring from version %0d, %0d makers of kind %0d, %0d retired, held %0d: flush of %0d, then tag %02x, longest report wait %0d cycles",
+             start, makers, kind, retired, held, depth, remade.tag, report_wait_max);
+  endtask
+
+  task automatic test_ring_flush();
+    Insn remade;
+    int  index;
+    tag_gap_max = 0;
+
+    // After a reset, vsets with tags 1 to 31 one per cycle, then a flush
+    // with tag 11. The vset with tag 12 must report vtype 008 and vl 16.
+    wait_done(4000, "work before the reset");
+    nx_rst_n = 0;
+    run(3);
+    nx_rst_n = 1;
+    while (ready_cycle < 0 && cyc < reset_fall + 100)
+      step();
+    run(2);
+    retire_tag = 8'd0;
+    next_tag   = 8'd1;
+    index = model.prog.size() + 31;
+    auto_retire = 0;
+    core_width  = 1;
+    for (int i = 0; i < 31; i++)
+      push_maker(MAKER_VSET, i);
+    while (program_queue.size() > 0 || slot_count > 0)
+      step();
+    run(30);
+    expect_true(model.live_count() == 32, $sformatf("%0d versions live after 31 vsets", model.live_count()));
+    expect_true(model.prog.size() == 31 && model.prog[30].reported, "31 vsets not all reported before the flush");
+    flush_at(8'd11);
+    step();
+    report_wait_max = 0;
+    report_bound    = RING_REPORT_BOUND;
+    push(vsetvli(1, 1, {3'b000, vtypei(E16, M1)}), 64'd77, 64'd0, 1);
+    push(opv(6'h00, IVV, 1, 2, 3));
+    push_packet(2, 1);
+    run(3);
+    auto_retire = 1;
+    wait_done(2000, "work after the flush of tags 12 to 31");
+    report_bound = 0;
+    remade = model.prog[index];
+    expect_true(remade.tag == 8'd12 && remade.reported && remade.made.slot == 12 && remade.made.vtype == 9'h008 &&
+                remade.made.vl() == 16, $sformatf("vset after the flush: tag %02x version %0d vtype %03x vl %0d reported %0d",
+                                                   remade.tag, remade.made.slot, remade.made.vtype, remade.made.vl(),
+                                                   remade.reported));
+    expect_true(model.prog[index + 1].carried.slot == 12 && model.prog[index + 1].delivered == 1,
+                "vadd after the flush does not carry version 12");
+    $display("ring from version 0 after a reset: flush with tag 11, then tag 0c, longest report wait %0d cycles",
+             report_wait_max);
+    core_width = 2;
+
+    // Every version live, then all but one
+    foreach (RING_CASES[k])
+      ring_case(RING_CASES[k][0], RING_CASES[k][1], RING_CASES[k][2], RING_CASES[k][3], RING_CASES[k][4],
+                RING_CASES[k][5] != 0, RING_CASES[k][6], RING_CASES[k][7] != 0, RING_CASES[k][8]);
+    audit_credits("after the flushes of a full ring");
+  endtask
+
+  // ========================================================================
+  // Flush and retire during a reset of the block
+  // ========================================================================
+
+  int ready_delay;
+
+  function automatic void plan_rob(int cycle, bit flush, int tag);
+    rob_plan_t entry;
+    entry.cycle = cycle;
+    entry.flush = flush;
+    entry.tag   = tag;
+    if (cycle != cyc + 1) begin
+      rob_plan.push_back(entry);
+    end else if (flush) begin
+      nx_flush_valid = 1;
+      nx_flush_tag   = (tag < 0) ? retire_tag : 8'(tag);
+    end else begin
+      nx_retire_valid = 1;
+      nx_retire_tag   = (tag < 0) ? retire_tag : 8'(tag);
+    end
+  endfunction
+
+  // Any tag: random, the retire tag, the oldest unretired tag or a held slot's
+  function automatic int any_tag();
+    case (rnd(0, 3))
+      0:       return rnd(0, 255);
+      1:       return int'(retire_tag);
+      2:       return int'(8'(retire_tag + 8'd1));
+      default: return slot_count > 0 ? int'(slot_tag[0]) : rnd(0, 255);
+    endcase
+  endfunction
+
+  // Traffic in flight when rst_n falls
+  task automatic reset_rob_traffic(int kind);
+    Insn target;
+    case (kind)
+      0: begin
+        seq_hold = 1;
+        push_vset(E32, M2);
+        for (int i = 0; i < 300; i++)
+          push_op(6'h00, IVV);
+        run(80);
+        seq_hold = 0;
+        run(2);
+      end
+      1: begin
+        report_hold = 1;
+        push_vset(E8, M1, 32);
+        for (int i = rnd(10, 14); i > 0; i--) begin
+          push(vmem(0, 0, 2'b00, 5'b10000, rnd(1, 31), width_code(0), rnd(0, 31)));
+          push_vset(E8, M1, rnd(1, 40));
+        end
+        run(rnd(20, 40));
+      end
+      default: begin
+        push_mixed(40);
+        run(rnd(10, 30));
+
+        // A flush shortly before the fall
+        if (kind == 2) begin
+          target = live_insn(0, 40);
+          flush_at(target != null ? target.tag : retire_tag);
+          run(rnd(2, 4));
+        end
+      end
+    endcase
+  endtask
+
+  // rst_n low for 'length' cycles, a flush 'flush_offset' cycles after the
+  // fall and a retire 'retire_offset' cycles after it, or with 'every' both
+  // in every cycle up to the one after the indication falls. Those before
+  // the cycle in which it falls must have no effect, those from it on act.
+  task automatic reset_rob_round(int length, int flush_offset, int retire_offset, bit every, int traffic);
+    int fall;
+    int ready_expected;
+    int acting;
+    int markers_before;
+
+    reset_rob_traffic(traffic);
+
+    // Flushes and retires by cycle
+    fall           = cyc + 1;
+    ready_expected = fall + length + ready_delay;
+    acting         = 0;
+    for (int offset = 0; fall + offset <= ready_expected + 1; offset++) begin
+      bit acts;
+      acts = fall + offset >= ready_expected;
+      if (every || offset == flush_offset) begin
+        plan_rob(fall + offset, 1, acts ? -1 : any_tag());
+        acting += acts;
+      end
+      if (every || offset == retire_offset)
+        plan_rob(fall + offset, 0, acts ? -1 : any_tag());
+    end
+
+    // Reset and the first cycles after it
+    auto_retire = 0;
+    garbage     = 1;
+    nx_rst_n    = 0;
+    run(length);
+    markers_before = marker_cycles.size();
+    nx_rst_n = 1;
+    while (ready_cycle < 0 && cyc < reset_fall + 100)
+      step();
+    expect_true(ready_cycle == ready_expected,
+                $sformatf("reset of %0d cycles from cycle %0d: ready in cycle %0d, expected %0d", length, fall,
+                          ready_cycle, ready_expected));
+    probe_after_reset = 1;
+    run(6);
+    probe_after_reset = 0;
+    garbage     = 0;
+    report_hold = 0;
+    auto_retire = 1;
+    expect_true(rob_plan.size() == 0, "planned flush or retire left after the reset");
+    expect_true(model.flushes == acting,
+                $sformatf("%0d flushes taken since the reset, %0d planned from cycle %0d on", model.flushes, acting,
+                          ready_cycle));
+    if (acting == 0)
+      expect_true(marker_cycles.size() == markers_before, "flush marker after a reset with no flush taken");
+
+    // Version 0 current, then versions from 1 on
+    program_queue.delete();
+    push_op(6'h00, IVV);
+    push_vset(E16, M4, rnd(1, 100));
+    push_op(6'h00, IVV);
+    push(vmem(0, 0, 2'b00, 5'b10000, rnd(1, 31), width_code(1), 8));
+    push_op(6'h09, IVX);
+    wait_done(4000, "work after the reset");
+  endtask
+
+  task automatic test_reset_rob();
+    int lengths[3] = '{1, 3, 6};
+    int rounds;
+    ready_delay = ready_cycle - reset_rise;
+    $display("reset: disp_ready rises %0d cycles after rst_n", ready_delay);
+    extra_read_pct = 50;
+    rounds = 0;
+    foreach (lengths[k]) begin
+      int span;
+      span = lengths[k] + ready_delay + 2;
+      for (int offset = 0; offset <= span; offset++) begin
+        reset_rob_round(lengths[k], offset, (offset * 5 + 3) % span, offset == span, rounds % 4);
+        rounds++;
+      end
+    end
+    $display("reset_rob: %0d resets with a flush and a retire in each cycle of the window", rounds);
+    audit_credits("after the resets with flushes and retires");
+  endtask
+
+  // ========================================================================
   // Main sequence and watchdog
   // ========================================================================
+
+  function automatic void bench_defaults();
+    core_hold         = 0;
+    core_width        = 2;
+    bubble_pct        = 0;
+    tag_gap_max       = 0;
+    auto_retire       = 1;
+    retire_lag        = 1;
+    seq_hold          = 0;
+    credit_manual     = 0;
+    free_delay_max    = 0;
+    free_skip_pct     = 0;
+    extra_read_pct    = 0;
+    report_delay_max  = 4;
+    bogus_report_pct  = 0;
+    report_hold       = 0;
+    probe_after_reset = 0;
+    garbage           = 0;
+    report_bound      = 0;
+    report_wait_max   = 0;
+  endfunction
+
+  task automatic run_test(string name);
+    $display("test %s from cycle %0d", name, cyc);
+    case (name)
+      "workload":   test_workload();
+      "crack":      test_crack();
+      "random":     test_random();
+      "vset":       test_vset();
+      "dequeue":    test_dequeue();
+      "flush":      test_flush();
+      "versions":   test_versions();
+      "reset":      test_reset();
+      "config":     test_config();
+      "illegal":    begin test_reserved(); test_illegal(); end
+      "reserved":   test_reserved();
+      "ff":         test_ff();
+      "reads":      test_reads();
+      "convert":    test_convert();
+      "ring_flush": test_ring_flush();
+      "reset_rob":  test_reset_rob();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     model = new();
@@ -2930,29 +3574,18 @@ module vdu_tb;
     slot_count       = 0;
     next_tag         = 8'(rnd(0, 255));
     retire_tag       = next_tag - 8'd1;
-    core_hold        = 0;
-    core_width       = 2;
-    bubble_pct       = 0;
-    tag_gap_max      = 0;
-    auto_retire      = 1;
-    retire_lag       = 1;
     flush_request    = 0;
     retire_request   = 0;
-    seq_hold         = 0;
-    credit_manual    = 0;
     manual_credit    = 0;
-    free_delay_max   = 0;
-    free_skip_pct    = 0;
     seq_last_version = -1;
     lsu_last_version = -1;
     read_serial      = 0;
-    extra_read_pct   = 0;
-    report_delay_max = 4;
-    bogus_report_pct = 0;
-    report_hold      = 0;
     credit_probe_cycle = -1;
     probe_arrival    = -1;
-    probe_after_reset = 0;
+    report_late_id   = -1;
+    last_report_cycle  = 0;
+    last_drained_cycle = 0;
+    bench_defaults();
     for (int i = 0; i < HIST; i++) begin
       seq_issued[i] = null;
       lsu_issued[i] = null;
@@ -2973,22 +3606,24 @@ module vdu_tb;
     end
     $display("test %s, seed %0d, ready in cycle %0d", test_name, seed, ready_cycle);
 
-    case (test_name)
-      "workload": test_workload();
-      "crack":    test_crack();
-      "random":   test_random();
-      "vset":     test_vset();
-      "dequeue":  test_dequeue();
-      "flush":    test_flush();
-      "versions": test_versions();
-      "reset":    test_reset();
-      "config":   test_config();
-      "illegal":  begin test_reserved(); test_illegal(); end
-      "reserved": test_reserved();
-      "ff":       test_ff();
-      "reads":    test_reads();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests named in a list with commas run in turn
+    begin
+      string names[$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          wait_done(4000, $sformatf("the work before test %s", names[i]));
+          bench_defaults();
+        end
+        run_test(names[i]);
+      end
+    end
     wait_done(4000, "the test's work");
     expect_true(drain_boundary.size() == 0, "a drain never completed");
     $display("FIGURE cycles %0d", cyc);

@@ -149,6 +149,101 @@ package vdu_tb_pkg;
   };
 
   // ========================================================================
+  // Expected decode of the VFUNARY0 conversions
+  // ========================================================================
+
+  // vs1 codes of OPFVV funct6 0x12 by the FP width that they need
+  typedef enum int {
+    CONVERT_SINGLE,
+    CONVERT_WIDEN_INT,
+    CONVERT_WIDEN_FP,
+    CONVERT_NARROW_INT,
+    CONVERT_NARROW_FP,
+    CONVERT_NONE
+  } convert_group_e;
+
+  function automatic convert_group_e convert_group(logic [4:0] code);
+    case (code)
+      // vfcvt.xu.f.v, vfcvt.x.f.v, vfcvt.f.xu.v, vfcvt.f.x.v and rtz forms
+      5'b00000, 5'b00001, 5'b00010, 5'b00011, 5'b00110, 5'b00111: return CONVERT_SINGLE;
+      // vfwcvt.f.xu.v, vfwcvt.f.x.v
+      5'b01010, 5'b01011:                                         return CONVERT_WIDEN_INT;
+      // vfwcvt.xu.f.v, vfwcvt.x.f.v, vfwcvt.f.f.v and rtz forms
+      5'b01000, 5'b01001, 5'b01100, 5'b01110, 5'b01111:           return CONVERT_WIDEN_FP;
+      // vfncvt.xu.f.w, vfncvt.x.f.w and rtz forms
+      5'b10000, 5'b10001, 5'b10110, 5'b10111:                     return CONVERT_NARROW_INT;
+      // vfncvt.f.xu.w, vfncvt.f.x.w, vfncvt.f.f.w, vfncvt.rod.f.f.w
+      5'b10010, 5'b10011, 5'b10100, 5'b10101:                     return CONVERT_NARROW_FP;
+      default:                                                    return CONVERT_NONE;
+    endcase
+  endfunction
+
+  // Micro-op counts typed in from the interface's OPF classes, 0 for
+  // illegal. The FP types are FP32 and FP64, so a conversion is legal where
+  // each FP operand is 32 or 64 bits wide: the integer-to-FP32 widening and
+  // FP32-to-integer narrowing forms at SEW 16 and 32, the other widening and
+  // narrowing forms at SEW 32 only. vill marks the vsets whose SEW/LMUL
+  // exceeds 64.
+  typedef struct packed {
+    logic [2:0] sew;
+    logic [2:0] lmul;
+    logic       vill;
+    logic [3:0] single;
+    logic [3:0] widen_int;
+    logic [3:0] widen_fp;
+    logic [3:0] narrow_int;
+    logic [3:0] narrow_fp;
+  } convert_case_t;
+
+  localparam int CONVERT_ROWS = 28;
+
+  localparam convert_case_t CONVERT_CASES[CONVERT_ROWS] = '{
+    '{E8,  MF8, 1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  MF4, 1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  MF2, 1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  M1,  1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  M2,  1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  M4,  1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E8,  M8,  1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E16, MF8, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E16, MF4, 1'b0, 4'd0, 4'd1, 4'd0, 4'd1, 4'd0},
+    '{E16, MF2, 1'b0, 4'd0, 4'd1, 4'd0, 4'd1, 4'd0},
+    '{E16, M1,  1'b0, 4'd0, 4'd2, 4'd0, 4'd2, 4'd0},
+    '{E16, M2,  1'b0, 4'd0, 4'd4, 4'd0, 4'd4, 4'd0},
+    '{E16, M4,  1'b0, 4'd0, 4'd8, 4'd0, 4'd8, 4'd0},
+    '{E16, M8,  1'b0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E32, MF8, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E32, MF4, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E32, MF2, 1'b0, 4'd1, 4'd1, 4'd1, 4'd1, 4'd1},
+    '{E32, M1,  1'b0, 4'd1, 4'd2, 4'd2, 4'd2, 4'd2},
+    '{E32, M2,  1'b0, 4'd2, 4'd4, 4'd4, 4'd4, 4'd4},
+    '{E32, M4,  1'b0, 4'd4, 4'd8, 4'd8, 4'd8, 4'd8},
+    '{E32, M8,  1'b0, 4'd8, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, MF8, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, MF4, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, MF2, 1'b1, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, M1,  1'b0, 4'd1, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, M2,  1'b0, 4'd2, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, M4,  1'b0, 4'd4, 4'd0, 4'd0, 4'd0, 4'd0},
+    '{E64, M8,  1'b0, 4'd8, 4'd0, 4'd0, 4'd0, 4'd0}
+  };
+
+  function automatic int convert_count(int row, logic [4:0] code);
+    case (convert_group(code))
+      CONVERT_SINGLE:     return int'(CONVERT_CASES[row].single);
+      CONVERT_WIDEN_INT:  return int'(CONVERT_CASES[row].widen_int);
+      CONVERT_WIDEN_FP:   return int'(CONVERT_CASES[row].widen_fp);
+      CONVERT_NARROW_INT: return int'(CONVERT_CASES[row].narrow_int);
+      CONVERT_NARROW_FP:  return int'(CONVERT_CASES[row].narrow_fp);
+      default:            return 0;
+    endcase
+  endfunction
+
+  function automatic logic [10:0] convert_vtype(int row);
+    return {3'b000, vtypei(CONVERT_CASES[row].sew, CONVERT_CASES[row].lmul)};
+  endfunction
+
+  // ========================================================================
   // Encodings with a reserved vm=0 form
   // ========================================================================
 
