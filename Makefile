@@ -287,9 +287,9 @@ dequeue-final: $(BUILD)/final.odb
 # Continuous integration: run with make -j2 ci
 # --------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-layout ci-eco1 ci-r12
+.PHONY: ci ci-function ci-layout ci-reserved
 
-ci: ci-function ci-layout ci-eco1 ci-r12
+ci: ci-function ci-layout ci-reserved
 
 ci-function:
 	signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
@@ -308,19 +308,12 @@ ci-layout: $(BUILD)/place.odb
 	$(MAKE) test-route-markers
 	$(MAKE) scan-shift test-scan-shift SCAN_NETLIST=$(BUILD)/place.v
 
-# ECO 1's bench, coverage and mutants on the patched copy
-ci-eco1: eco1-src
-	signoff run signoff/vdu_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-eco1
-
-# Release 1.2's studies: the reserved-form table rebuilt and compared with
-# the committed one, the spare sizing, and the fault cases of the
-# reserved-form bench, the sizing and the DRC window list
-ci-r12: eco1-src $(BUILD)/synth.odb
+# The reserved-form table rebuilt and compared with the committed one, and
+# the fault cases of its bench
+ci-reserved:
 	$(MAKE) reserved-forms RESERVED_TABLE=build/reserved/reserved_forms.rst
 	cmp build/reserved/reserved_forms.rst doc/reserved_forms.rst
 	$(MAKE) test-reserved-forms
-	$(MAKE) test-spare-sizing
-	$(MAKE) test-drc-windows
 
 clean-layout:
 	rm -f $(BUILD)/*.odb
@@ -328,12 +321,5 @@ clean-layout:
 # Hand-off views and their checks
 include flow/views.mk
 
-# ECO 1 on the release 1.0 layout
-include eco/eco1.mk
-
-# Release 1.2: spare clusters on the release 1.1 layout, their sizing, the
-# reserved-form bench and the spare checks
-include eco/r12.mk
-include eco/r12/sizing/sizing.mk
+# Reserved-form bench and its table
 include tb/reserved/reserved.mk
-include eco/r12/checks.mk

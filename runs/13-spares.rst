@@ -2,15 +2,16 @@
 .. 13-spares.rst  Spare clusters on the release 1.1 layout
 .. ==========================================================================
 
-=========================================================
-Run 13: spare clusters on the release 1.1 layout (open)
-=========================================================
+============================================================
+Run 13: spare clusters on the release 1.1 layout (stopped)
+============================================================
 
-Release 1.2 adds clusters of spare cells to release 1.1's signed final
-database (run 12, commit 29daa8c), by ``make r12-layout``
+The stage in ``eco/r12/`` adds clusters of spare cells to release 1.1's
+signed final database (run 12, commit 29daa8c), by ``make r12-layout``
 (``eco/r12/layout.sh``). The plan is section 11 of the specification. This
-record gives what the stage did up to the routing rounds; release 1.2 has
-not yet been through sign-off, and its figures after routing are open.
+record gives what the stage did up to the routing rounds. The stage was
+stopped there, so no release carries the spares. Its scripts stay in the
+tree outside the build and CI, and run at commit c0db28b.
 
 Start and sizing
 ================
@@ -108,6 +109,6 @@ named nets, and its check left 1 marker, the same corner spacing on
 ``spare_c25_lo2`` (M2, 34.41 / 85.99 um), which the stage's move step would
 take next. The stage itself has not been run through again since.
 
-Open: the rounds to a clean check, the finish (wire comparison,
+Not done: the rounds to a clean check, the finish (wire comparison,
 extraction, paths before and after, the spares' leakage), sign-off, the
 views and the pictures.

@@ -242,3 +242,9 @@ built     = "build/vdu/views/vdu.lef"
 [[rebuilt]]
 committed = "views/vdu_*.lib"
 built     = "build/vdu/views/vdu_*.lib"
+
+# The bench must see the vm check of the reserved scalar-move and compress
+# forms undone
+[[fault]]
+patch = "tests/cases/vm_unchecked.patch"
+fails = "bench"

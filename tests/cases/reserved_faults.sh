@@ -4,11 +4,11 @@
 # ==========================================================================
 
 # Usage: tests/cases/reserved_faults.sh [source], from the repository root.
-# Each damaged copy of release 1.1's sources must fail, with the finding
-# that its damage gives.
+# Each damaged copy of the sources must fail, with the finding that its
+# damage gives. The damage is made to a copy, never to the sources.
 set -u
 
-source=${1:-build/eco1/src}
+source=${1:-.}
 folder=build/reserved/faults
 
 [ -f "$source/rtl/vdu_predecode.sv" ] || { echo "no sources in $source"; exit 1; }

@@ -156,10 +156,8 @@ mean of the 512 `uop_data` output registers. Bank 4 is the farthest.
     make -j2 ci
 
 This runs `signoff run signoff/vdu.toml --only lock,design,bench,mutants,coverage`,
-the same for ECO 1's patched copy with `signoff/vdu_eco1.toml`,
-the reserved-form bench with its table compared to the committed one, the
-spare sizing, the fault cases of the reserved-form bench, the sizing and the
-DRC window list,
+the reserved-form bench with its table compared to the committed one and
+its fault cases,
 and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
@@ -186,9 +184,7 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make eco` | clock slew, hold and setup repair on the route stage's extracted parasitics by threshold-flavour swaps, which leave every wire in place |
 | `make final` | fill, final database, DEF, netlist and GDS (streamed from a DEF whose short last segments stand as paths of their own, `flow/def_paths.py`) |
 | `make signoff` | everything above and the views, the whole `signoff run` and the project's own checks |
-| `make eco1-src` | ECO 1's patched copy of `rtl/`, `tb/`, `model/` and `doc/` in `build/eco1/src/` (`eco1-synth` synthesizes it) |
-| `make eco1-layout` | ECO 1 on release 1.0's final database (`eco/eco1/layout.sh`: change, routing rounds, wire comparison), fill, netlist and GDS in `build/eco1/` |
-| `make signoff-eco1` | release 1.0's database if its inputs changed, ECO 1, its synthesis and views (`eco1-views`), the whole `signoff run` of `signoff/vdu_eco1.toml` and the own checks (`eco1-checks`) |
+| `make reserved-forms` | the reserved-form bench on the RTL and the model, and its table `doc/reserved_forms.rst` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan check on the placed database (`check-final` on the final one) |
 | `make fourstate` | four-state reset simulation in Icarus |
@@ -229,6 +225,6 @@ GNU make.
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | interface, specification, design review, integration notes and release notes |
 | `runs/` | table and records of the layout runs, and the recorded sign-off figures |
-| `views/` | abstract LEF and Liberty timing models of release 1.0, written by `make views`, and of release 1.1 in `views/eco1/` (`make eco1-views`) |
-| `eco/` | ECO 1: its patches to the release 1.0 sources, its layout scripts and its make rules |
+| `views/` | abstract LEF and Liberty timing models of release 1.2, written by `make views`, and of release 1.1 in `views/eco1/` |
+| `eco/` | ECO 1 on release 1.0 and the spare-cluster stage on release 1.1, outside the build and CI (they run at commit c0db28b) |
 | `tests/cases/` | damaged inputs for each of the project's own checks |
