@@ -191,7 +191,7 @@ balances its own registers to that mean.
 
 A register's clock arrival is taken midway between its early and its late
 arrival, each with the 5% derate, measured from the ``clk`` pin. The mean
-is over the block's 9,084 registers; clock gates and macros are left out.
+is over the block's registers (9,082 in release 1.2); clock gates and macros are left out.
 For integration, the arrival is read with the integration SDC, which gives
 ``clk`` a 60 ps transition and no driving cell, and with the views' SPEF
 (``flow/views/arrival.tcl``, and ``flow/views/port_arrival.tcl`` for the
@@ -199,17 +199,19 @@ port registers: those that a port reaches, or that reach a port, through
 logic alone). These are the figures that the hand-off SDC's budgets count
 from (section 9.1), and the only ones the core's integrators need.
 
-.. table:: Clock arrival at the registers, integration SDC (release 1.0: run 11; release 1.1: run 12)
+.. table:: Clock arrival at the registers, integration SDC (release 1.1: run 12; release 1.2: run 14)
 
    ======  =======  ==================  ======================  ======================
    corner  release  registers' mean     port registers          port registers off
                     from ``clk`` (ps)   (min to max, ps)        the mean, worst (ps)
    ======  =======  ==================  ======================  ======================
-   SS      1.0      349.7               316.1 to 364.5          33.6 (east edge)
    SS      1.1      349.7               316.1 to 364.5          33.6 (east edge)
-   FF      1.0      213.1               192.2 to 222.4          20.9 (east edge)
+   SS      1.2      341.8               316.9 to 362.4          24.9 (west edge)
    FF      1.1      213.1               192.2 to 222.4          20.9 (east edge)
+   FF      1.2      206.9               193.4 to 224.0          17.1 (east edge)
    ======  =======  ==================  ======================  ======================
+
+Release 1.0's figures equal release 1.1's.
 
 Sign-off times the block with its own SDC, which drives ``clk``, like every
 input, through a BUFx4 driving cell, and with its own extraction. By the
@@ -227,8 +229,8 @@ TT in both releases, against sign-off's limit of 60 ps.
 In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
 clock gate then passes the clock and both enables of every macro are held
 low. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south
-edge, with 567 flip-flops on chains 0, 4, 8 and 12 and 568 on the others
-(9,084 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
+edge. In release 1.2 chains 0, 2, 5, 8, 10 and 13 hold 567 flip-flops and
+the others 568 (9,082 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
 shifted in L cycles earlier, inverted when L is odd.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis, and ``scan_in`` and
@@ -377,22 +379,22 @@ no edge through the kit's ICG while SE is held at 1, so a gated reference
 would have no clock in a shift session that holds ``scan_en`` at 1 by case
 analysis, as the core's own SDC may. The reference and its arrival are given
 below. Each arrival is measured from the ``clk`` pin and lies midway between
-the early and late arrival with the 5% derates, on run 11's final database
-with the views' ``vdu_SS.spef``.
+the early and late arrival with the 5% derates, on release 1.2's final
+database (run 14) with the views' ``vdu_SS.spef``.
 
-.. table:: Budget reference (run 11, final database)
+.. table:: Budget reference (run 14, final database)
 
    ======  ===========================  ======================  ==================
-   corner  mean of 9,084 registers      reference register      reference less
+   corner  mean of 9,082 registers      reference register      reference less
            from ``clk`` (ps)            from ``clk`` (ps)       mean (ps)
    ======  ===========================  ======================  ==================
-   SS      349.7                        348.1                   -1.6
-   FF      213.1                        213.6                   +0.5
+   SS      341.8                        342.6                   +0.8
+   FF      206.9                        205.9                   -1.0
    ======  ===========================  ======================  ==================
 
-The reference register is ``u_front.u_tracker.cur_vtype[2]$_SDFFE_PP0P_``.
+The reference register is ``u_front.u_inflight.entry_valid[34]$_SDFF_PP0_``.
 Its pin name follows the netlist, so a new netlist needs a new SDC from
-``make views``. Each budget in the view is therefore at most 1.6 ps from
+``make views``. Each budget in the view is therefore at most 1.0 ps from
 the budget of the interface specification.
 
 A shift session that holds ``scan_en`` at 1 must read the kit's SEQ
@@ -409,16 +411,16 @@ fails on a ``source`` command in the SDC, on any warning or error that
 analysis does not hold. ``make test-views-sdc`` shows it failing on an SDC
 that sources the sign-off helper, one whose west outputs lost their hold
 budget, one with a query that matches no port and one whose reference
-register is missing from the netlist. The results on run 11's final
-database are given below.
+register is missing from the netlist. The results on release 1.2's final
+database (run 14) are given below.
 
-.. table:: View SDC check (run 11, SS)
+.. table:: View SDC check (run 14, SS)
 
    =======  ===========  =======================  =========================
    mode     ports timed  held by case analysis    worst port slack (ps)
    =======  ===========  =======================  =========================
-   func     1,025        1 (``scan_en``)          setup 311.6, hold 27.7
-   shift    1,025        1 (``scan_en``)          setup 4,649.4, hold 27.7
+   func     1,025        1 (``scan_en``)          setup 302.0, hold 54.8
+   shift    1,026        0                        setup 2,896.4, hold 54.8
    =======  ===========  =======================  =========================
 
 9.2 Timing models and output loads

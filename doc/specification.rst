@@ -250,15 +250,16 @@ clock and both macro enables are held low.
 
 SDFH has only an inverted output, so each flip-flop inverts. ``scan_out[k]``
 gives the bit shifted into ``scan_in[k]`` L cycles earlier, inverted when L is
-odd. The lengths below are those of the current netlist (9,084 flip-flops).
+odd. The lengths below are those of release 1.2's netlist (9,082
+flip-flops).
 
 .. table:: Chain lengths
 
    ================================  ======  ========
    chains                            length  inverted
    ================================  ======  ========
-   0, 4, 8, 12                       567     yes
-   the other twelve                  568     no
+   0, 2, 5, 8, 10, 13                567     yes
+   the other ten                     568     no
    ================================  ======  ========
 
 7.2 Clock tree
