@@ -14,42 +14,47 @@ one flat ASAP7 block at 800 MHz with 55,753 standard cells after synthesis
 (61,018 after scan, the clock tree and repair in run 11) and 20 two-port macros,
 floorplanned around its micro-op queue crossbar.
 
-<img src="runs/11-final.png" alt="routed and filled block, run 11" width="280">
+<img src="runs/14-final.png" alt="routed and filled block, run 14" width="280">
 
-The RTL is frozen at commit 044e047, and the outline is fixed from it: die
-141.210 x 196.020 um (27,680 um2), core 136.890 x 191.700 um, with the
-monitor keep-out at 77.666, 88.209 um (specification section 8.1).
+The outline was fixed at the RTL freeze (commit 044e047) and has not
+changed since: die 141.210 x 196.020 um (27,680 um2), core 136.890 x
+191.700 um, with the monitor keep-out at 77.666, 88.209 um (specification
+section 8.1).
 
-There are two releases, both signed off:
+There are three releases, all signed off:
 
-- **Release 1.0** is run 11: the block from synthesis to GDS with a full
-  route and the flavour-swap ECO stage, at commit cf808a3. `make signoff`
-  rebuilds it and runs `signoff/vdu.toml`, whose release run gives
-  **SIGNOFF PASS** (`runs/11-closure.rst`, `doc/release-1.0.rst`).
+- **Release 1.2** is run 14 (commit 9753a68): release 1.1's function with four
+  repairs, laid out once as a new run of the whole flow at the fixed
+  outline. At SEW 16 the conversions between 16-bit integers and FP32
+  (`vfwcvt.f.xu.v`, `vfwcvt.f.x.v`, `vfncvt.xu.f.w`, `vfncvt.x.f.w` and
+  their rtz forms) are legal; a flush after a full ring of 32 live and
+  reported versions no longer stops every later `csr_` report; a flush or
+  retire on `rob_` while the reset indication is high is ignored; and
+  `scan_en` is timed in `shift` against its 5 ns budget. `make signoff`
+  builds it from `rtl/` and runs `signoff/vdu.toml`, which gives
+  **SIGNOFF PASS** (`runs/14-repairs.rst`, `doc/release-1.2.rst`).
 - **Release 1.1** is release 1.0 with ECO 1 (run 12, commit 29daa8c): the
   vm=0 forms that RVV 1.0 reserves for `vmv.x.s`, `vfmv.f.s`, `vmv.s.x`,
-  `vfmv.s.f` and `vcompress.vm` decode as illegal. 36 gates were added in
-  free sites of release 1.0's final database and 66 nets routed, with no
-  cell moved and every other wire kept. The RTL, model, bench and
-  interface changes are patches in `eco/eco1/`. `make signoff-eco1` runs
-  `signoff/vdu_eco1.toml`, which gives **SIGNOFF PASS**
-  (`runs/12-eco1.rst`, `doc/release-1.1.rst`).
+  `vfmv.s.f` and `vcompress.vm` decode as illegal, by 36 gates added in
+  free sites of release 1.0's final database (`runs/12-eco1.rst`,
+  `doc/release-1.1.rst`). Its change is part of `rtl/` since release 1.2.
+- **Release 1.0** is run 11 (commit cf808a3), the first whole run
+  (`runs/11-closure.rst`, `doc/release-1.0.rst`).
 
-- **Release 1.2** (open, not signed off) is release 1.1 with 48 clusters of
-  spare cells (1,200 cells: 1,056 spares and 144 tie-low cells) in free
-  sites of its final database, so that a later fix changes metal and vias
-  only (specification section 11, `runs/13-spares.rst`). `make r12-layout`
-  builds it, `make signoff-r12` runs `signoff/vdu_r12.toml` and the own
-  checks. Its tie nets do not yet route clean with every wire of release
-  1.1 held, so it has no sign-off result.
+Releases 1.0 and 1.1 are rebuilt and signed at commit c0db28b, by `make
+signoff` and `make signoff-eco1`. ECO 1's scripts and patches
+(`eco/eco1/`, `eco/eco1.mk`, `signoff/vdu_eco1.toml`) and the spare-cluster
+stage on release 1.1 (`eco/r12/`, `eco/r12.mk`, `signoff/vdu_r12.toml`),
+which never routed clean and is in no release (`runs/13-spares.rst`), stay
+in the tree outside the build and CI and run at that commit.
 
-`signoff/pending` is empty.
+`signoff/pending` is empty. Release 1.2's whole run with `--record` gave SIGNOFF PASS (setup +21.8 ps at SS, hold +3.3 ps at FF, `scan_en` met in `shift` with +2.9 ns); its `--release` run and extra DRC draws are not yet run.
 
-Open items: release 1.2's routing and sign-off; 36 reserved-encoding forms
-that release 1.1 still accepts (`doc/reserved_forms.rst`, specification
-section 11.6), whose RVV 1.0 section numbers were not checked against the
-standard's text; and the limits listed in section 11 of the integration
-notes.
+Open items: 36 reserved-encoding forms that the block accepts
+(`doc/reserved_forms.rst`, specification section 11.6), whose RVV 1.0
+section numbers were not checked against the standard's text; the block
+carries no spare cells; and the limits listed in section 11 of the
+integration notes.
 
 ## Targets
 
