@@ -147,9 +147,12 @@ The control registers are listed below. All reset to the value shown.
 
 A drain packet holds every later entry of the link in the input stage until
 every earlier instruction has been delivered on ``uop_`` and every earlier
-configuration has been reported on ``csr_``. ``csr_drained`` then pulses for
+configuration has been reported on ``csr_``. Decode takes a packet from the
+head of the input stage no earlier than two cycles after its transfer, and
+not while it holds: in cycles ``F + 1`` to ``F + 3`` of a flush (section 7),
+and behind a drain up to that drain's pulse. ``csr_drained`` then pulses for
 one cycle, in the cycle after the last of those micro-ops and reports is on
-its port and no earlier than four cycles after the packet's transfer, and
+its port and no earlier than two cycles after decode takes the packet, and
 decode resumes in the same cycle. A packet behind a drain waits like an
 instruction. ``disp_ready`` falls while the input stage is full.
 
