@@ -214,17 +214,20 @@ from (section 9.1), and the only ones the core's integrators need.
 Release 1.0's figures equal release 1.1's.
 
 Sign-off times the block with its own SDC, which drives ``clk``, like every
-input, through a BUFx4 driving cell, and with its own extraction. By the
-same definition the registers' mean is then 365.1 ps at SS and 216.9 ps at
-FF on run 11: the first is sign-off's clock latency, and sign-off's port
-skew (34.2 ps, against its limit of 62.5 ps at SS) is measured from it.
-Release 1.1's sign-off run (run 12) gives the same clock latency, 365.1 ps,
-and port skew, 34.2 ps. These figures describe the block under its
-own constraints, and an earlier edition of this section gave them in its
-table without saying so. The two releases' integration figures agree to
-0.01 ps in the mean (``views_arrival`` of each final database), since ECO 1
-touched no clock net. The worst clock slew at a register is 59.5 ps at
-TT in both releases, against sign-off's limit of 60 ps.
+input, through a BUFx4 driving cell, and with its own extraction. Its
+figures for release 1.2 (run 14) describe the block under those
+constraints: the clock latency, the registers' mean at SS by the same
+definition, is 356.2 ps. Sign-off's port skew is the largest offset from
+that mean of a register on a port path, in each mode and corner, against
+5% of the mode's period. It is 46.1 ps, in ``shift`` at SS, where the scan
+chains put all 9,082 registers on port paths and the limit is 500 ps; in
+``func`` it is 36.9 ps at SS over 1,023 registers, against 62.5 ps. The
+table above counts only the 999 registers that a port reaches, or that
+reach a port, through logic alone, which read 24.9 ps at SS under the
+block's own SDC as under the integration SDC (``flow/views/arrival.tcl`` and
+``port_arrival.tcl`` run with ``constraints/vdu_func.sdc``). The worst
+clock slew at a register is 43.5 ps at TT, against sign-off's limit of
+60 ps.
 
 In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
 clock gate then passes the clock and both enables of every macro are held
@@ -255,11 +258,12 @@ each rail, with 16 um pads, at the positions below (die coordinates).
    VSS   31.5, 81.5, 131.5           23, 73, 123, 173
    ====  ==========================  ==========================
 
-The block's own worst drop, from sign-off's analysis of run 11's final
-database with this grid and bump map, is 8.6 mV (1.37%) on VDD and 8.3 mV
-(1.32%) on VSS at SS, against the limit of 18.9 mV (3%) per rail. The levels share that limit, so the chip's own grid and
-package may add up to 10.3 mV on VDD and 10.6 mV on VSS at these bumps. The
-analysis gives the macros 111.2 mW of the block's 132 mW, because sign-off
+The block's own worst drop, from sign-off's analysis of release 1.2's
+final database (run 14) with this grid and bump map, is 8.65 mV (1.37%) on
+VDD and 8.31 mV (1.32%) on VSS at SS, against the limit of 18.9 mV (3%) per
+rail. The levels share that limit, so the chip's own grid and package may
+add up to 10.2 mV on VDD and 10.5 mV on VSS at these bumps. The analysis
+gives the macros 111.2 mW of the block's 132.3 mW, because sign-off
 adds the clock-pin energy of the macros' Liberty to the specification's
 estimates of 1.2 and 0.6 mW a macro.
 
@@ -318,7 +322,7 @@ scalar core treats the reset as a flush of it.
 ``build/vdu/views/``. They are listed below. The abstract and the four
 timing models are also committed in ``views/``, and sign-off's rebuilt
 check compares them with a fresh build. The GDS, netlist, SPEF and SDC are
-built only. Their checksums for run 11 are in the release notes.
+built only. Their checksums for run 14 are in the release 1.2 notes.
 
 Release 1.1 is release 1.0 with ECO 1, whose views ``make eco1-views``
 builds by the same rules from the ECO's final database into
@@ -431,10 +435,12 @@ pin at an abutting edge with no wire (the kit's BUFx4 input is 0.53 fF).
 The high end is a receiver behind about 100 um of M4 or M5, which the
 platform puts at 0.19 and 0.17 fF/um, and a top-level route longer than
 that must be buffered in the core. Each output is driven by a
-BUFx4_ASAP7_75t_L, whose limit is 184 fF. The late clock-to-output at SS
-grows by 1.3 to 2.0 ps per fF over the range, and at 20 fF every output in
-``func`` still has at least 342 ps of its budget left (``lsu_reset``). The
-range and the SDC loads are given below by group.
+BUFx4_ASAP7_75t_L, whose limit is 184 fF. On run 14's final database the
+late clock-to-output at SS grows by 1.3 to 1.7 ps per fF over the range,
+and with every output at 20 fF, timed in ``sta`` with ``vdu_func.sdc`` and
+the SPEF at SS, every output still has at least 286.8 ps of its budget left
+(``scan_out[15]``; of the functional outputs, ``lsu_reset`` with 365.4 ps).
+The range and the SDC loads are given below by group.
 
 .. table:: Output load range
 
@@ -466,10 +472,10 @@ every output at its SDC load and at 0.5 and 20 fF. These loads are table
 points, so the check confirms the flat figures and the table layout, not
 the interpolation between points. ``make test-timing-model`` shows it
 failing on a model whose ``uop_valid[0]`` table holds its 5 fF figure at
-every point (29.1 ps off at 20 fF). The largest differences on run 11's
+every point (29.1 ps off at 20 fF). The largest differences on run 14's
 final database are given below.
 
-.. table:: Timing models against flat timing (run 11, largest difference, ps)
+.. table:: Timing models against flat timing (run 14, largest difference, ps)
 
    =====  ======  ===========  ==================  ==================  ==================
    mode   corner  inputs       outputs, SDC load   outputs, 0.5 fF     outputs, 20 fF
@@ -486,31 +492,33 @@ final database are given below.
 The table gives, for each queue bank, the worst slack of its read address,
 read enable and read data paths, setup at SS and hold at FF, with the bank's
 distance from the mean of the 512 ``uop_data`` output registers. It comes
-from ``bank_slack.tcl`` on run 11's final database with the sign-off SPEFs.
+from ``bank_slack.tcl`` on release 1.2's final database (run 14) with the
+sign-off SPEFs.
 
-.. table:: Read-path slack by bank (ps, run 11)
+.. table:: Read-path slack by bank (ps, run 14)
 
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
    bank  distance (um)  address setup   address hold   enable setup   enable hold    data setup   data hold    farthest
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
-   0     191.7          787.8           27.0           506.7          80.2           846.2        130.0
-   1     164.8          852.2           29.4           537.0          66.9           849.5        117.0
-   2     106.4          783.4           28.4           603.5          35.7           889.4        109.6
-   3     79.6           795.7           30.4           527.5          70.1           888.6        108.8
-   4     213.5          828.3           22.5           487.9          85.2           779.2        150.5        yes
-   5     186.6          873.9           33.0           535.4          72.8           776.2        144.6
-   6     128.2          879.6           33.0           594.5          47.9           827.7        126.6
-   7     101.3          862.8           37.3           614.5          64.2           840.1        122.4
+   0     192.4          846.2           38.1           573.7          101.5          759.9        157.7
+   1     165.5          866.0           41.9           574.3          98.1           789.8        144.5
+   2     107.1          850.9           50.7           737.1          49.6           827.7        125.1
+   3     80.2           848.3           52.4           665.6          81.8           826.3        123.2
+   4     213.9          780.7           31.9           640.3          69.0           803.3        145.7        yes
+   5     187.0          873.8           26.8           653.5          42.6           812.3        143.6
+   6     128.7          875.5           26.1           715.0          37.3           831.2        127.0
+   7     101.8          792.2           26.6           701.0          39.4           833.1        132.9
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
 
-Bank 4, the farthest, has the least address hold at FF (22.5 ps). The read
-paths start and end inside the block, so the core sees none of them.
+Bank 6 has the least address hold at FF (26.1 ps), and bank 4, the
+farthest, 31.9 ps. The read paths start and end inside the block, so the
+core sees none of them.
 
 11 Known limits
 ===============
 
-``signoff/pending`` is empty: run 11's whole sign-off run found nothing
-under any of its former rows. The points below are not misses, but they bound
+``signoff/pending`` is empty, and release 1.2's release run (run 14) gave
+SIGNOFF PASS. The points below are not misses, but they bound
 what the views and figures can be used for.
 
 .. table:: Limits for integration
@@ -521,11 +529,11 @@ what the views and figures can be used for.
    SRAM macros                      the kit's fakeregfile macros have a typical view    paths through the macros are estimates with a
                                     only, and no GDS                                    10% derate; the GDS holds them as empty boxes
    IR drop                          the analysis gives the macros 111.2 mW, the         the block's 1.37% of drop rests on that power;
-                                    kit Liberty's clock-pin energy plus the             the chip level may add up to 10.3 mV on VDD
-                                    specification's estimates                           and 10.6 mV on VSS
-   clock slew                       59.5 ps at TT on three flops of one gated leaf,     a clock that reaches ``clk`` slower than the
-                                    against 60 ps                                       integration SDC's 60 ps may take these flops
-                                                                                        over the limit
+                                    kit Liberty's clock-pin energy plus the             the chip level may add up to 10.2 mV on VDD
+                                    specification's estimates                           and 10.5 mV on VSS
+   clock slew                       43.5 ps at TT at the worst register, against 60 ps  a clock that reaches ``clk`` much slower than
+                                                                                        the integration SDC's 60 ps may take the
+                                                                                        leaves over the limit
    DRC                              the deck ran on 60 of the die's 300 windows in      windows that no draw reached were not
                                     each of five draws (the default and seeds 2 to      checked; the changed area of release 1.1
                                     5), which may overlap; none found a marker. The     has been checked in full

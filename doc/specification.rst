@@ -275,11 +275,16 @@ read data still arrive well after the flip-flops' hold window.
 The tree builder balances each clock gate's subtree on its own. A gate whose
 flip-flops arrive more than 10 ps ahead of the free-running flip-flops' mean
 at SS gets buffers ahead of its clock pin, to bring the port registers close
-to the registers' mean. Sign-off requires them to lie within 62.5 ps (5% of
-the period) of the mean at every corner. In release 1.1 (run 12), as in
-release 1.0 (run 11), they lie at most 34.2 ps from the mean at SS under the
-block's own SDC, and 33.6 ps (east edge) under the integration SDC (section 5
-of the integration notes).
+to the registers' mean. Sign-off requires every register on a port path
+to lie within 5% of the period of the mean at every corner: 62.5 ps in
+``func`` and 500 ps in ``shift``, where the scan chains put every register
+on a port path. In release 1.2 (run 14) sign-off's port skew, the largest
+such offset under the block's own SDC, is 36.9 ps in ``func`` (SS, 1,023
+registers) and 46.1 ps in ``shift`` (SS, 9,082 registers). The 999
+registers that a port reaches, or that reach a port, through logic alone
+lie at most 24.9 ps (west edge) from the mean at SS and 17.1 ps (east
+edge) at FF under the integration SDC (section 5 of the integration
+notes).
 
 8 Floorplan
 ===========

@@ -36,16 +36,24 @@ run 05 uses 4.
                  ECO, sign-off
    12   29daa8c  ECO 1 on run 11,    +7.5       0               +3.6 FF  0         0        12,918
                  GDS, sign-off
-   13   (open)   spares on run 12,   not run    not run         not run  not run   open     not kept
+   13   c0db28b  spares on run 12,   not run    not run         not run  not run   not run  not kept
+                 stopped in the
                  routing rounds
+   14   9753a68  GDS, full route,    +21.8      0               +3.3 FF  0         0        12,954
+                 ECO, sign-off
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,
 ``03-trial-placement.rst``, ``05-clock-tree.rst``, ``06-first-pass.rst``,
 which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst``,
-``10-pin-order.rst``, ``11-closure.rst`` and ``12-eco1.rst``. Run 12 is the
+``10-pin-order.rst``, ``11-closure.rst``, ``12-eco1.rst``,
+``13-spares.rst`` and ``14-repairs.rst``. Run 12 is the
 functional ECO on run 11's final database, with its figures from its own
-whole sign-off run. Run 11's timing and DRC count
+whole sign-off run. Run 13, spare clusters on run 12's database, was
+stopped in its routing rounds, and no release carries it. Run 14 is
+release 1.2, a whole run of the flow from the repaired RTL; its timing and
+DRC count are the sign-off run's (DRC in 60 of 300 windows), its area is
+the routed design area, and its router ran at 12 threads. Run 11's timing and DRC count
 are the sign-off run's on extracted parasitics (DRC in 60 of 300 windows),
 its area is the routed design area, and its router ran at 12 threads.
 Run 09's timing and DRC count are the sign-off run's on extracted
