@@ -30,7 +30,7 @@ STAGE_ENV    = VDU_BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) VDU_DROUTE_END_IT
 
 .PHONY: synth floorplan place cts groute route eco final congestion early check-floorplan signoff checks-final \
         check-final dequeue-final scan-shift test-scan-shift bank-slack test-bank-slack \
-        bank-slack-final ir-tiles ir-layers test-ir-tiles test-pin-order route-markers test-route-markers test-eco-wires \
+        bank-slack-final drc-windows ir-tiles ir-layers test-ir-tiles test-pin-order route-markers test-route-markers test-eco-wires \
         test-check-floorplan clean-layout
 
 # --------------------------------------------------------------------------
@@ -257,6 +257,15 @@ ir-layers:
 	    $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/ir_network.tcl || exit 1; \
 	done
 	python3 scripts/ir_layers.py $(SIGNOFF_OUT)/ir $(IR_OUT) $(IR_SUPPLY) $(IR_OUT)/ir_layers.rst
+
+# Windows that sign-off's DRC draws reached: the release run's own draw and
+# every further draw of signoff run --only drc --seed N in
+# build/signoff/drc-seedN. The die is the frozen outline.
+drc-windows:
+	@mkdir -p build/checks
+	printf 'die 0 0 141.21 196.02\n' > build/checks/drc_die.txt
+	$(PYTHON_EXE) scripts/drc_windows.py build/checks/drc_die.txt $(SIGNOFF_OUT)/drc \
+	  $(sort $(wildcard build/signoff/drc-seed*/drc))
 
 # Router markers by rule, layer, region, cell and pin, for the run record
 route-markers: $(BUILD)/route.odb

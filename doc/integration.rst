@@ -534,12 +534,10 @@ what the views and figures can be used for.
    clock slew                       43.5 ps at TT at the worst register, against 60 ps  a clock that reaches ``clk`` much slower than
                                                                                         the integration SDC's 60 ps may take the
                                                                                         leaves over the limit
-   DRC                              the deck ran on 60 of the die's 300 windows in      windows that no draw reached were not
-                                    each of five draws (the default and seeds 2 to      checked; the changed area of release 1.1
-                                    5), which may overlap; none found a marker. The     has been checked in full
-                                    11 windows that ECO 1 changed were all checked
-                                    by release 1.1's draw and seeds 2, 4, 7 and 10
-                                    (release 1.1 notes, section 5)
+   DRC                              the deck runs on 60 of the die's 300 windows in     the 55 windows that no draw reached, mostly
+                                    each draw; 17 draws on release 1.2's database       on the die's edges and two over the keep-out,
+                                    (sign-off's and seeds 2 to 17) reached 245          were not checked (release 1.2 notes,
+                                    windows and found no marker                         section 6)
    LVS                              the kit has no LVS deck: sign-off traces the        no device-level comparison was made
                                     GDS's metal and vias to the cells' pins
    spare cells                      the block carries none                              a fix after the base masks are made needs

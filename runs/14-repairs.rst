@@ -71,7 +71,9 @@ nothing to act on there.
 Layout
 ======
 
-Synthesis gave 55,506 cells (release 1.0: 55,753). The flow then ran
+Synthesis gave 55,486 standard cells and the 20 macros (release 1.0:
+55,753 standard cells); Yosys's statistics count the macros too, as 55,506
+cells. The flow then ran
 unchanged, at 8 threads and the router at 12, with other work beside it.
 The global route closed with no overflow (M2 60.3%, M3 63.3% of the
 reduced capacity) and 816,213 um of wire, at setup +1.0 ps at SS and hold
@@ -135,15 +137,70 @@ project's own checks (``checks-final``), which all passed.
    setup slack, SS (func)              +21.8 ps
    setup slack, SS (shift)             +2,893.7 ps
    hold slack, FF (func and shift)     +3.3 ps
-   port skew                           46.1 ps (limit 62.5 ps)
+   port skew, shift at SS              46.1 ps (limit 500 ps)
+   port skew, func at SS               36.9 ps (limit 62.5 ps)
+   clock slew at TT                    43.5 ps (limit 60 ps)
    clock latency at SS                 356.2 ps
-   IR drop VDD                         1.37% (8.7 mV)
+   IR drop VDD, VSS                    1.37% (8.65 mV), 1.32% (8.31 mV)
    power in the workload window        132.3 mW
    placed cells                        61,324
    wire                                692,401 um
    mutants killed, all and control     93.3%, 100%
    ==================================  ============================
 
-A release run (``--release``) comparing these figures with the record was
-not run in this session, and DRC was checked in sign-off's own draw of 60
-of the 300 windows only; both are open.
+Release run
+===========
+
+The build folder of run 14 was not kept, so the flow was run again from an
+empty folder at commit 8423999, whose flow, constraints and RTL equal
+run 14's (``make final``, then ``make -j4 views``). Synthesis gave the same
+55,486 standard cells, the global route the same 816,213 um, and the
+router the same passes (15,133, 2,762, 2,104, 112, 10 and 0 violations at
+the end of each) and 692,401 um of wire in 1 h 7 min. The rebuilt
+abstract and four timing models equal the committed ones byte for byte.
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`` then ran the whole
+``signoff run`` with the release bars on that database, and the project's
+own checks, in 49 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  faults       1 of 1 items passed, 669 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS vdu: 31 passed; not applicable: frozen, antenna, levels
+
+Its figures equal those of the first run where that run kept them; the
+port skew in ``func`` and the VSS drop in the table above are this run's.
+``checks-final`` passed: the
+floorplan check (45.92% starting utilization, SLVT 8,994 of 61,324 cells,
+14.7%), four-state reset, scan shift on ``final.v``, dequeue stages, bank
+slack, the drop tiles and layers and the ECO wire faults. The fault cases
+of the abstract, view SDC and timing-model checks (``make test-abstract
+test-views-sdc test-timing-model``) ran on the rebuilt views, and each
+damaged copy failed its check.
+
+DRC draws
+=========
+
+Sign-off's deck runs on 60 of the die's 300 windows of 9.414 x 9.801 um in
+each draw. Besides the release run's own draw, ``signoff run
+signoff/vdu.toml --only drc --seed N`` ran with seeds 2 to 17 on the
+rebuilt database. ``scripts/drc_windows.py``'s window placement, applied
+to each draw's ``window*.gds``, puts the union of the 17 draws at 245
+distinct windows (``make drc-windows``). No draw found a marker in the
+judged rules. The union grew by 60, 42, 29, 27 and 17 windows over the first five draws and
+by 0 to 4 over the last four, so further seeds were not run. The 55
+windows that no draw reached, counted in columns and rows of the 15 x 20
+grid from the south-west, lie mostly along the die's edges, and two,
+(8,9) and (9,9), hold the monitor keep-out. They were not checked:
+
+.. code-block:: text
+
+   (0,0) (0,1) (0,2) (0,3) (0,17) (0,18) (0,19) (1,2) (1,19) (2,0) (2,1)
+   (2,2) (2,17) (2,18) (3,0) (3,1) (3,2) (3,18) (3,19) (4,19) (5,0) (5,1)
+   (5,10) (5,18) (5,19) (8,9) (9,0) (9,1) (9,2) (9,9) (9,19) (10,0) (10,19)
+   (11,1) (11,2) (11,17) (11,18) (11,19) (12,0) (12,17) (12,18) (12,19)
+   (13,10) (13,19) (14,0) (14,1) (14,2) (14,3) (14,11) (14,12) (14,15)
+   (14,16) (14,17) (14,18) (14,19)
+

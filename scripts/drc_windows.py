@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# drc_windows.py  Sign-off DRC windows that hold a changed object
+# drc_windows.py  Sign-off DRC windows drawn, and those that hold a changed object
 # ==========================================================================
 """Usage: drc_windows.py BOXES DRC_FOLDER [DRC_FOLDER ...]
 
-BOXES comes from scripts/changed_area.tcl, and each DRC_FOLDER is the drc/
-folder of one `signoff run --only drc` draw. Run with $PYTHON_EXE.
+BOXES comes from scripts/changed_area.tcl, or holds only the die line for a
+count of the windows drawn, and each DRC_FOLDER is the drc/ folder of one
+`signoff run --only drc` draw. Run with $PYTHON_EXE.
 """
 import glob
 import math
@@ -107,6 +108,7 @@ def main():
           f"{grid.width:.3f} x {grid.height:.3f} um")
     print(f"changed: {len(objects)} objects in {len(changed)} windows")
     union = set()
+    drawn_all = set()
     for folder in sys.argv[2:]:
         files = glob.glob(os.path.join(folder, "window*.gds"))
         if not files:
@@ -116,8 +118,12 @@ def main():
             drawn.add(window_place(path, grid))
         hit = sorted(drawn & set(changed))
         union |= set(hit)
+        drawn_all |= drawn
         print(f"draw {folder}: {len(drawn)} windows, {len(hit)} of them changed: "
               + " ".join(f"({c},{r})" for c, r in hit))
+    print(f"drawn: {len(drawn_all)} of {grid.columns * grid.rows} windows in all draws")
+    never = sorted({(c, r) for c in range(grid.columns) for r in range(grid.rows)} - drawn_all)
+    print("never drawn: " + (" ".join(f"({c},{r})" for c, r in never) or "none"))
     print(f"checked: {len(union)} of {len(changed)} changed windows")
     missed = sorted(set(changed) - union)
     print("not checked: " + (" ".join(f"({c},{r})" for c, r in missed) or "none"))

@@ -10,9 +10,9 @@ instructions per cycle from the scalar core's dispatch stage, resolves vset
 instructions against 32 speculative configuration versions, checks legality,
 cracks every instruction into 128-bit micro-ops and queues them in eight SRAM
 banks, from which four micro-ops per cycle leave for the lane sequencer. It is
-one flat ASAP7 block at 800 MHz with 55,753 standard cells after synthesis
-(61,018 after scan, the clock tree and repair in run 11) and 20 two-port macros,
-floorplanned around its micro-op queue crossbar.
+one flat ASAP7 block at 800 MHz with 55,486 standard cells after synthesis
+(61,324 after scan, the clock tree and repair in run 14, release 1.2) and 20
+two-port macros, floorplanned around its micro-op queue crossbar.
 
 <img src="runs/14-final.png" alt="routed and filled block, run 14" width="280">
 
@@ -48,7 +48,10 @@ stage on release 1.1 (`eco/r12/`, `eco/r12.mk`, `signoff/vdu_r12.toml`),
 which never routed clean and is in no release (`runs/13-spares.rst`), stay
 in the tree outside the build and CI and run at that commit.
 
-`signoff/pending` is empty. Release 1.2's whole run with `--record` gave SIGNOFF PASS (setup +21.8 ps at SS, hold +3.3 ps at FF, `scan_en` met in `shift` with +2.9 ns); its `--release` run and extra DRC draws are not yet run.
+`signoff/pending` is empty. Release 1.2's release run (`make signoff
+SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`, on run 14's final database
+rebuilt from commit 8423999's files) gave **SIGNOFF PASS** with 31 checks
+passed and record 48 of 48, and the project's own checks passed.
 
 Open items: 36 reserved-encoding forms that the block accepts
 (`doc/reserved_forms.rst`, specification section 11.6), whose RVV 1.0
@@ -61,15 +64,15 @@ integration notes.
 The specification's targets are listed with the measured result of each
 release and the run and commit that gave it.
 
-| target | value | release 1.0 (run 11, cf808a3) | release 1.1 (run 12, 29daa8c) |
-|---|---|---|---|
-| core clock | 800 MHz, setup and hold met | setup +7.5 ps at SS, hold +3.5 ps at FF, extracted (sign-off) | setup +7.5 ps at SS, hold +3.6 ps at FF, extracted (sign-off) |
-| SLVT cells | at most 32% of cells | 16.0% (9,760 of 61,018), `check_floorplan` | 16.0% (9,760 of 61,054), `check_floorplan` |
-| starting utilization | 46% | 45.97% at the frozen outline, `check_floorplan` | 45.97%, `check_floorplan` |
-| static IR drop | 3% per rail | VDD 1.37% (8.6 mV), VSS 1.32% (8.3 mV), 111.2 mW of macro power (sign-off) | VDD 1.37%, VSS 1.32% (sign-off) |
-| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank (`dequeue_stages`) | the same on the ECO's RTL and netlist |
-| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 (sign-off bench) | 2.000 and 4.000 (sign-off bench) |
-| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes, `check_floorplan` | 0 cells, 0 shapes, `check_floorplan` |
+| target | value | release 1.0 (run 11, cf808a3) | release 1.1 (run 12, 29daa8c) | release 1.2 (run 14, 9753a68) |
+|---|---|---|---|---|
+| core clock | 800 MHz, setup and hold met | setup +7.5 ps at SS, hold +3.5 ps at FF, extracted (sign-off) | setup +7.5 ps at SS, hold +3.6 ps at FF, extracted (sign-off) | setup +21.8 ps at SS, hold +3.3 ps at FF, extracted (sign-off) |
+| SLVT cells | at most 32% of cells | 16.0% (9,760 of 61,018), `check_floorplan` | 16.0% (9,760 of 61,054), `check_floorplan` | 14.7% (8,994 of 61,324), `check_floorplan` |
+| starting utilization | 46% | 45.97% at the frozen outline, `check_floorplan` | 45.97%, `check_floorplan` | 45.92% at the frozen outline, `check_floorplan` |
+| static IR drop | 3% per rail | VDD 1.37% (8.6 mV), VSS 1.32% (8.3 mV), 111.2 mW of macro power (sign-off) | VDD 1.37%, VSS 1.32% (sign-off) | VDD 1.37% (8.7 mV), VSS 1.32% (8.3 mV), 111.2 mW of macro power (sign-off) |
+| dequeue latency | at most 4 cycles from any bank | 4 cycles from every bank in the bench; four register stages for every bank (`dequeue_stages`) | the same on the ECO's RTL and netlist | at most 4 cycles in the sign-off bench (`bench_dequeue_latency_max`); four register stages for every bank (`dequeue_stages` on the final netlist) |
+| throughput | 2 instructions and 4 micro-ops per cycle | 2.000 and 4.000 (sign-off bench) | 2.000 and 4.000 (sign-off bench) | 2.000 and 4.000 (sign-off bench) |
+| monitor keep-out | no cell, no M1 to M5 shape | 0 cells, 0 shapes, `check_floorplan` | 0 cells, 0 shapes, `check_floorplan` | 0 cells, 0 shapes, `check_floorplan` |
 
 ECO 1's own targets, derived in `runs/12-eco1.rst` from the gate count of
 the change, are sign-off goals: 36 cells added (36), none moved, removed or
@@ -77,37 +80,30 @@ resized (0, 0, 0), at most 66 nets rerouted (66).
 
 ## Sign-off
 
-Release 1.1's whole run (`make signoff-eco1 SIGNOFF_JOBS=14
-SIGNOFF_ARGS=--record`) gave SIGNOFF PASS with 31 checks passed, among
-them frozen (ports, pins, pin order, outline, clock tree and placement
-unchanged from release 1.0's final database), goals, rebuilt (`views/eco1/`)
-and faults, and antenna, levels and record not applicable (the run wrote
-its record). The release run that followed (`signoff run
-signoff/vdu_eco1.toml --release`) gave SIGNOFF PASS with 32 checks passed
-and record 48 of 48. Its figures are in `runs/12-eco1.rst`; the rest of
-this section is release 1.0's.
-
 The project's sign-off is the machine's `signoff` command with
-`signoff/vdu.toml`. Run 11's final database (cf808a3) went through two
-whole runs: `make signoff SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`, which
-recorded its figures in `runs/signoff.csv` and failed only on run 09's
-pending rows, and, with the pending list emptied, `make signoff
-SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`, which gave **SIGNOFF PASS**
-with 30 checks passed and frozen, antenna, levels and faults not
-applicable. The results below are the release run's.
+`signoff/vdu.toml`. Run 14's final database (release 1.2, built from
+commit 9753a68's files) went through two whole runs: `make signoff
+SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`, which gave SIGNOFF PASS and
+recorded its figures in `runs/signoff.csv`, and, on the same database
+rebuilt from commit 8423999's files, `make signoff SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--release`, which gave **SIGNOFF PASS** with 31 checks passed
+and frozen, antenna and levels not applicable. The rebuilt database's
+views equal the committed ones byte for byte. The results below are the
+release run's. Releases 1.0 and 1.1 have their own sign-off
+sections in `doc/release-1.0.rst` and `doc/release-1.1.rst`.
 
-| check | result, run 11 |
+| check | result, run 14 |
 |---|---|
-| lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings | pass; coverage 100% of lines and branches with no exclusion; mutants 93.3% of all and 100% in control logic |
-| placement, macros, grid, power, goals, corners, parasitics, clocks, electrical, sdc, constrained, exceptions | pass; port skew 34.2 ps (at most 62.5), clock slew 59.5 ps at TT (at most 60), power 132.2 mW in the workload window |
-| slack | pass: setup +7.5 ps at SS, hold +3.5 ps at FF, in both modes |
-| routing | pass: no router marker, open or short, 699,582 um of wire |
+| lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, faults | pass; bench 15 of 15; coverage 100% of lines and branches with no exclusion; mutants 93.3% of all and 100% in control logic; the project's fault case is caught |
+| placement, macros, grid, power, goals, corners, parasitics, clocks, electrical, sdc, constrained, exceptions | pass; port skew 46.1 ps in `shift` at SS (at most 500 ps there) and 36.9 ps in `func` at SS (at most 62.5 ps); clock slew 43.5 ps at TT (at most 60); power 132.3 mW in the workload window |
+| slack | pass: setup +21.8 ps at SS in `func` and +2,893.7 ps in `shift`, hold +3.3 ps at FF in both modes |
+| routing | pass: no router marker, open or short, 692,401 um of wire |
 | lvs | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck) |
-| drc | pass: no marker in the judged rules, in 60 of 300 windows; four more draws (`--seed 2` to `5`, which may overlap) found none either |
-| ir | pass: VDD 1.37%, VSS 1.32% (at most 3%) |
+| drc | pass: no marker in the judged rules, in 60 of 300 windows; 16 more draws (`--seed 2` to `17`) found none either, and the 17 draws reached 245 of the 300 windows (`make drc-windows`; the other 55, mostly on the die's edges, are listed in `doc/release-1.2.rst`) |
+| ir | pass: VDD 1.37% (8.65 mV), VSS 1.32% (8.31 mV) (at most 3%) |
 | rebuilt | pass: the committed abstract and timing models equal a fresh `make views` |
 | record | pass: the 48 main figures lie within their bounds of `runs/signoff.csv` |
-| frozen, antenna, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, the block has one level, and no project fault is listed |
+| frozen, antenna, levels | not applicable: nothing is frozen, the kit has no antenna rules, and the block has one level |
 
 The two mutant survivors are equivalent. One holds bit 124 of the
 south row's read data at 0, which changes no micro-op because that bit is
@@ -117,44 +113,45 @@ free count to 6 instead of 4, which stage D only compares with 0 and 2, so it
 acts the same.
 
 The project's own checks are listed below. Each fails on damaged inputs in
-`tests/cases/`, which the `test-` targets run. The results are from run 11's
+`tests/cases/`, which the `test-` targets run. The results are from run 14's
 final database and netlist (`make checks-final`, `make check-views`).
 
 | check | what it holds | last result |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | starting utilization, keep-out (cells, power shapes and signal wires on M1 to M5), pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass |
+| `scripts/check_floorplan.tcl` | starting utilization, keep-out (cells, power shapes and signal wires on M1 to M5), pins by edge, macro rows and orientation, routing layers, scan flops, 16 balanced chains from `scan_in` to `scan_out`, SLVT share | pass: 45.92%, SLVT 14.7%, 16 chains of 567 or 568 flops |
 | `scripts/fourstate.sh` | no control output unknown after reset (Icarus, four-state) | pass |
-| `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on `final.v` |
+| `scripts/scan_shift.sh` | a pattern through every chain of a netlist, lengths adding up to its flops, no macro enable in shift | pass on `final.v` (9,082 flops) |
 | `scripts/dequeue_stages.tcl` | four register stages from request to output register for every bank | pass |
-| `scripts/bank_slack.tcl` | per-bank read-path slack at SS and FF on address, enable and read data, with each bank's distance from the output registers and the farthest bank marked; unloaded driver pins are skipped, a loaded net without parasitics fails | pass with the sign-off SPEFs; bank 4, the farthest at 213.5 um, has +22.5 ps of address hold at FF, the least of any bank |
-| `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | VDD 2.4 to 8.6 mV and VSS 2.3 to 8.3 mV (table in `runs/11-closure.rst`) |
-| `scripts/ir_network.tcl`, `scripts/ir_layers.py` | each tile's worst drop split by layer, from the network and currents of the sign-off IR run | M8 and M4 carry the largest shares (`runs/11-closure.rst`) |
-| `scripts/route_markers.tcl` | router markers by rule, layer, region, cell and pin | run 09's first pass: 16,811 markers (`runs/10-pin-order.rst`); run 11's router left none |
+| `scripts/bank_slack.tcl` | per-bank read-path slack at SS and FF on address, enable and read data, with each bank's distance from the output registers and the farthest bank marked; unloaded driver pins are skipped, a loaded net without parasitics fails | pass with the sign-off SPEFs; bank 6 has the least address hold at FF, +26.1 ps, and bank 4, the farthest at 213.9 um, +31.9 ps |
+| `scripts/ir_tiles.py` | worst static drop per tile over the macro rows, from the sign-off IR analysis | VDD 2.7 to 8.7 mV and VSS 2.2 to 8.3 mV |
+| `scripts/ir_network.tcl`, `scripts/ir_layers.py` | each tile's worst drop split by layer, from the network and currents of the sign-off IR run | each tile's layers add up to its sign-off drop; M8 and M4 carry the largest shares |
+| `scripts/route_markers.tcl` | router markers by rule, layer, region, cell and pin | run 09's first pass: 16,811 markers (`runs/10-pin-order.rst`); run 14's router left none |
 | `scripts/check_abstract.tcl` | abstract LEF against the database: pins on their edge, layer and position in the pin order table, keep-out free of obstruction on M1 to M5 | pass |
-| `scripts/check_timing_model.tcl` | Liberty models against flat timing on extracted parasitics, within 2 ps, per port group, mode and corner; every output at its SDC load and at 0.5 and 20 fF, the ends of the stated load range | pass in both modes at SS and FF |
-| `flow/views/check_sdc.tcl` | each hand-off SDC alone in plain `sta` with the netlist, the kit's Liberty and the SPEF: no `source`, no warning or error from `read_sdc`, every port timed or held by case analysis | pass in `func` and `shift` (1,025 ports timed) |
+| `scripts/check_timing_model.tcl` | Liberty models against flat timing on extracted parasitics, within 2 ps, per port group, mode and corner; every output at its SDC load and at 0.5 and 20 fF, the ends of the stated load range | pass in both modes at SS and FF, largest difference 0.00 ps |
+| `flow/views/check_sdc.tcl` | each hand-off SDC alone in plain `sta` with the netlist, the kit's Liberty and the SPEF: no `source`, no warning or error from `read_sdc`, every port timed or held by case analysis | pass: `func` 1,025 ports timed and `scan_en` held; `shift` all 1,026 timed |
 | `flow/pins.tcl` | stops on a port missing from the pin order table, listed twice or unknown, and on a pin out of order | pass |
-| `flow/eco.tcl` with `flow/wires.tcl` | stops if any net's wire differs after the flavour swaps | pass (62,530 routed nets unchanged); `make test-eco-wires` sees a destroyed wire named |
+| `flow/eco.tcl` with `flow/wires.tcl` | stops if any net's wire differs after the flavour swaps | pass (62,836 routed nets unchanged, 7 hold swaps); `make test-eco-wires` sees a destroyed wire named |
 
 The block has one level, so flat timing is the level's own timing.
 
 ### Read-path slack by bank
 
-From `bank_slack.tcl` on run 11's final database (cf808a3) with the sign-off
-SPEFs: the worst slack of each queue bank's read address, enable and data
-paths, setup at SS and hold at FF, in ps, and the bank's distance from the
-mean of the 512 `uop_data` output registers. Bank 4 is the farthest.
+From `bank_slack.tcl` on run 14's final database with the sign-off
+SPEFs (`make bank-slack-final`): the worst slack of each queue bank's read
+address, enable and data paths, setup at SS and hold at FF, in ps, and the
+bank's distance from the mean of the 512 `uop_data` output registers.
+Bank 4 is the farthest.
 
 | bank | distance (um) | address setup | address hold | enable setup | enable hold | data setup | data hold | farthest |
 |---|---|---|---|---|---|---|---|---|
-| 0 | 191.7 | 787.8 | 27.0 | 506.7 | 80.2 | 846.2 | 130.0 | |
-| 1 | 164.8 | 852.2 | 29.4 | 537.0 | 66.9 | 849.5 | 117.0 | |
-| 2 | 106.4 | 783.4 | 28.4 | 603.5 | 35.7 | 889.4 | 109.6 | |
-| 3 | 79.6 | 795.7 | 30.4 | 527.5 | 70.1 | 888.6 | 108.8 | |
-| 4 | 213.5 | 828.3 | 22.5 | 487.9 | 85.2 | 779.2 | 150.5 | yes |
-| 5 | 186.6 | 873.9 | 33.0 | 535.4 | 72.8 | 776.2 | 144.6 | |
-| 6 | 128.2 | 879.6 | 33.0 | 594.5 | 47.9 | 827.7 | 126.6 | |
-| 7 | 101.3 | 862.8 | 37.3 | 614.5 | 64.2 | 840.1 | 122.4 | |
+| 0 | 192.4 | 846.2 | 38.1 | 573.7 | 101.5 | 759.9 | 157.7 | |
+| 1 | 165.5 | 866.0 | 41.9 | 574.3 | 98.1 | 789.8 | 144.5 | |
+| 2 | 107.1 | 850.9 | 50.7 | 737.1 | 49.6 | 827.7 | 125.1 | |
+| 3 | 80.2 | 848.3 | 52.4 | 665.6 | 81.8 | 826.3 | 123.2 | |
+| 4 | 213.9 | 780.7 | 31.9 | 640.3 | 69.0 | 803.3 | 145.7 | yes |
+| 5 | 187.0 | 873.8 | 26.8 | 653.5 | 42.6 | 812.3 | 143.6 | |
+| 6 | 128.7 | 875.5 | 26.1 | 715.0 | 37.3 | 831.2 | 127.0 | |
+| 7 | 101.8 | 792.2 | 26.6 | 701.0 | 39.4 | 833.1 | 132.9 | |
 
 ## Test
 
@@ -167,7 +164,8 @@ and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
 netlist, and the fault cases of every own check that reads the placed
-database or no database. From a clean checkout of 057c363, with an empty HOME and beside a detailed route, `.ci/run` took 25 minutes 11 seconds. The fault cases of the
+database or no database. From a clean checkout of 8423999, with an empty
+HOME and beside the layout flow, `.ci/run` took 22 minutes 2 seconds. The fault cases of the
 abstract, timing model, view SDC and ECO wire checks need the routed block:
 `make test-abstract test-timing-model test-views-sdc test-eco-wires` runs
 them. The layout stops on an
@@ -197,6 +195,7 @@ unconstrained endpoint or a constraint that matches nothing.
 | `make dequeue-stages` | register stages of the dequeue path in the placed netlist |
 | `make bank-slack` | per-bank read-path slack table of the final database (`bank-slack-final` with the sign-off SPEFs) |
 | `make ir-tiles` | worst static drop per tile over the macro rows, from the sign-off run's IR files (`ir-layers` splits it by layer) |
+| `make drc-windows` | the windows that sign-off's DRC draws reached, from the sign-off run and each `build/signoff/drc-seedN` draw of `signoff run --only drc --seed N` (`scripts/drc_windows.py`) |
 | `make route-markers` | the router's markers by rule, region and cell |
 | `make views` | GDS, netlist, SPEF per corner, hand-off SDC per mode in plain commands with a resolved budget reference (`flow/views/sdc.tcl`), abstract LEF and Liberty per mode and corner in `build/vdu/views/` (`check-views` compares them with the database and flat timing and reads each SDC alone in `sta`); the abstract and the models are also committed in `views/` |
 | `make picture` | layout picture of a stage's database (`PICTURE=groute`, `PICTURE=final`) |
@@ -204,8 +203,10 @@ unconstrained endpoint or a constraint that matches nothing.
 Each stage saves a database in `build/vdu/` and restarts from the stage whose
 inputs changed. `THREADS` (default 8) is the thread count of every stage; the
 router is fixed at 12 threads so that a rerun gives the same wires, and
-takes 1 h 28 min to 3 h 20 min on these machines; a whole `make signoff`
-from a clean checkout takes about five hours.
+has taken 1 h 7 min (run 14 rebuilt) to 3 h 20 min on these machines. Rebuilt from an empty
+build folder, with a CI run beside its first half hour, run 14 took 1 h 39 min to
+the final database, 7 min for `make -j4 views` and 49 min for `make signoff
+SIGNOFF_JOBS=12`, and gave the same wires and byte-equal views.
 `DROUTE_END_ITER` (default 64) is the router's last pass, counted from 0, and
 `FINAL_FROM=route` builds the final database without the ECO stage.
 `SIGNOFF_JOBS` (default 8) is the core count of the sign-off run.
