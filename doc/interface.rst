@@ -153,8 +153,13 @@ not while it holds: in cycles ``F + 1`` to ``F + 3`` of a flush (section 7),
 and behind a drain up to that drain's pulse. ``csr_drained`` then pulses for
 one cycle, in the cycle after the last of those micro-ops and reports is on
 its port and no earlier than two cycles after decode takes the packet, and
-decode resumes in the same cycle. A packet behind a drain waits like an
-instruction. ``disp_ready`` falls while the input stage is full.
+decode resumes in the same cycle. A flush on ``rob_`` in cycle ``F`` ends the
+wait for the micro-ops and reports of the earlier instructions that it
+flushes, other than those that still reach a port (sections 7 and 8). If it
+kills a micro-op of theirs, the pulse comes no earlier than ``F + 4``, and if
+it drops only a report of theirs, no earlier than ``F + 3``; either way it
+comes by ``F + 4`` unless another bound is later. A packet behind a drain
+waits like an instruction. ``disp_ready`` falls while the input stage is full.
 
 4 Decode
 ========
