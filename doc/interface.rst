@@ -461,6 +461,8 @@ micro-op after the marker belongs to the correct path. The marker is on
 ``rob_retire_valid`` with ``rob_retire_tag`` retires every instruction up to
 the tag. Retire tags only advance. Instructions other than vsets and
 fault-only-first loads may retire before their micro-ops are delivered.
+The block never drops or kills an instruction that has retired, whatever its
+tag.
 
 Decode stalls after a flush until the surviving configuration has been read
 back, and dispatch resumes with it. For a flush on ``rob_`` in cycle ``F``,

@@ -93,7 +93,9 @@ and pending flags and its queue boundary, the position below which every
 micro-op of the version lies. Stage D assigns queue positions from a running
 counter, so the position of every instruction is known before it reaches the
 cracker. The in-flight table holds the ROB tag and first position of every
-unretired instruction with micro-ops (64 entries), in program order. Its room
+unretired instruction with micro-ops (64 entries), in program order. An
+instruction that retired before decode took it is written with a retired mark
+and leaves the table in the next cycle (section 4). Its room
 for stage D comes from registers: each cycle records whether the four slots
 from the tail are free, and the next cycle selects two of them by the number
 of entries just written. A slot freed by retire or flush is seen one cycle
@@ -172,10 +174,17 @@ positions. The check uses the positions of the previous cycle with room for
 two instructions of eight micro-ops, so the stall starts up to 24 positions
 early. The bench run ``test=flush`` saw it start at a span of 1000.
 
+A retire seen on ``rob_`` in cycle R is applied in R+1. The in-flight table
+frees every entry that it covers. An instruction that it covers while still in
+the port register or the skid buffer is marked as retired, and its tag is not
+compared again, because the reorder buffer's tags can move on by 128 while it
+waits. Decode writes a marked instruction into the in-flight table with its
+mark, so the entry is freed in the next cycle and never counts as flushed.
+
 A flush seen on ``rob_`` in cycle F is handled as follows. In F+1 the input
-stage and decode drop every instruction younger than the flush tag that was
-transferred in F or earlier, the version ring rolls back, and the in-flight
-table is searched for the oldest younger instruction. Its first position is
+stage and decode drop every unmarked instruction younger than the flush tag
+that was transferred in F or earlier, the version ring rolls back, and the
+in-flight table is searched for the oldest younger instruction. Its first position is
 the kill position. In F+2 the back half kills every micro-op at or above the
 kill position in the cracker, the write stages and Q0 to Q3, and each killed
 micro-op in Q0 to Q3 returns its credit in that cycle. The tail moves to the

@@ -9,6 +9,7 @@ module vdu_dstage (
   // Slots from the skid queue
   input  logic [1:0]          slot_valid,
   input  logic [1:0]          slot_dead,
+  input  logic [1:0]          slot_retired,
   input  logic [1:0]          slot_config,
   input  logic [63:0]         slot_insn,
   input  logic [127:0]        slot_rs1,
@@ -41,6 +42,7 @@ module vdu_dstage (
   output logic [1:0]          dec_valid,
   output vdu_pkg::dec_insn_t  dec_insn0,
   output vdu_pkg::dec_insn_t  dec_insn1,
+  output logic [1:0]          dec_retired,
 
   // Version allocations
   output logic                alloc0,
@@ -388,9 +390,10 @@ module vdu_dstage (
     slot_out1.pos     = pos1;
   end
 
-  assign dec_valid = {push0 & push1, push0 | push1};
-  assign dec_insn0 = uops0 ? slot_out0 : slot_out1;
-  assign dec_insn1 = slot_out1;
+  assign dec_valid   = {push0 & push1, push0 | push1};
+  assign dec_insn0   = uops0 ? slot_out0 : slot_out1;
+  assign dec_insn1   = slot_out1;
+  assign dec_retired = {slot_retired[1], uops0 ? slot_retired[0] : slot_retired[1]};
 
   // ------------------------------------------------------------------------
   // Version allocations

@@ -199,6 +199,7 @@ module vdu_frontend (
   logic         take1;
   logic [1:0]   slot_valid;
   logic [1:0]   slot_dead;
+  logic [1:0]   slot_retired;
   logic [1:0]   slot_config;
   logic [63:0]  slot_insn;
   logic [127:0] slot_rs1;
@@ -210,35 +211,38 @@ module vdu_frontend (
   logic         drain_done;
 
   vdu_input u_input (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .rst_port    (port_rst),
-    .rst         (rst),
-    .disp_valid  (disp_valid),
-    .disp_config (disp_config),
-    .disp_insn   (disp_insn),
-    .disp_rs1    (disp_rs1),
-    .disp_rs2    (disp_rs2),
-    .disp_tag    (disp_tag),
-    .disp_ready  (disp_ready),
-    .flush_valid (flush_taken),
-    .flush_tag   (flush_tag_q),
-    .init_done   (init_done),
-    .take0       (take0),
-    .take1       (take1),
-    .slot_valid  (slot_valid),
-    .slot_dead   (slot_dead),
-    .slot_config (slot_config),
-    .slot_insn   (slot_insn),
-    .slot_rs1    (slot_rs1),
-    .slot_rs2    (slot_rs2),
-    .slot_tag    (slot_tag),
-    .slot_record (slot_record),
-    .mode        (mode),
-    .rate_cap    (rate_cap),
-    .drain       (drain),
-    .drain_done  (drain_done),
-    .csr_drained (csr_drained)
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .rst_port     (port_rst),
+    .rst          (rst),
+    .disp_valid   (disp_valid),
+    .disp_config  (disp_config),
+    .disp_insn    (disp_insn),
+    .disp_rs1     (disp_rs1),
+    .disp_rs2     (disp_rs2),
+    .disp_tag     (disp_tag),
+    .disp_ready   (disp_ready),
+    .flush_valid  (flush_taken),
+    .flush_tag    (flush_tag_q),
+    .retire_valid (retire_taken),
+    .retire_tag   (retire_tag_q),
+    .init_done    (init_done),
+    .take0        (take0),
+    .take1        (take1),
+    .slot_valid   (slot_valid),
+    .slot_dead    (slot_dead),
+    .slot_retired (slot_retired),
+    .slot_config  (slot_config),
+    .slot_insn    (slot_insn),
+    .slot_rs1     (slot_rs1),
+    .slot_rs2     (slot_rs2),
+    .slot_tag     (slot_tag),
+    .slot_record  (slot_record),
+    .mode         (mode),
+    .rate_cap     (rate_cap),
+    .drain        (drain),
+    .drain_done   (drain_done),
+    .csr_drained  (csr_drained)
   );
 
   // ------------------------------------------------------------------------
@@ -254,6 +258,7 @@ module vdu_frontend (
   logic [10:0] oldest_pos;
   logic [10:0] pos_d;
   logic        hold;
+  logic [1:0]  dec_retired;
 
   logic        alloc0;
   logic [8:0]  alloc0_vtype;
@@ -275,6 +280,7 @@ module vdu_frontend (
     .rst           (rst),
     .slot_valid    (slot_valid),
     .slot_dead     (slot_dead),
+    .slot_retired  (slot_retired),
     .slot_config   (slot_config),
     .slot_insn     (slot_insn),
     .slot_rs1      (slot_rs1),
@@ -301,6 +307,7 @@ module vdu_frontend (
     .dec_valid     (dec_valid),
     .dec_insn0     (dec_insn0),
     .dec_insn1     (dec_insn1),
+    .dec_retired   (dec_retired),
     .alloc0        (alloc0),
     .alloc0_vtype  (alloc0_vtype),
     .alloc0_vl     (alloc0_vl),
@@ -331,23 +338,24 @@ module vdu_frontend (
   assign kill_default = recovering ? flush_kill_pos : pos_d;
 
   vdu_inflight u_inflight (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .rst          (rst),
-    .write_valid  (dec_valid),
-    .write_tag0   (dec_insn0.tag),
-    .write_tag1   (dec_insn1.tag),
-    .write_pos0   (dec_insn0.pos),
-    .write_pos1   (dec_insn1.pos),
-    .room         (inflight_room),
-    .retire_valid (retire_taken),
-    .retire_tag   (retire_tag_q),
-    .flush_valid  (flush_taken),
-    .flush_tag    (flush_tag_q),
-    .pos_idle     (pos_idle),
-    .oldest_pos   (oldest_pos),
-    .kill_default (kill_default),
-    .kill_pos     (kill_pos)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .rst           (rst),
+    .write_valid   (dec_valid),
+    .write_tag0    (dec_insn0.tag),
+    .write_tag1    (dec_insn1.tag),
+    .write_pos0    (dec_insn0.pos),
+    .write_pos1    (dec_insn1.pos),
+    .write_retired (dec_retired),
+    .room          (inflight_room),
+    .retire_valid  (retire_taken),
+    .retire_tag    (retire_tag_q),
+    .flush_valid   (flush_taken),
+    .flush_tag     (flush_tag_q),
+    .pos_idle      (pos_idle),
+    .oldest_pos    (oldest_pos),
+    .kill_default  (kill_default),
+    .kill_pos      (kill_pos)
   );
 
   // ------------------------------------------------------------------------

@@ -13,6 +13,7 @@ module vdu_inflight (
   input  logic [7:0]  write_tag1,
   input  logic [10:0] write_pos0,
   input  logic [10:0] write_pos1,
+  input  logic [1:0]  write_retired,
   output logic [1:0]  room,
 
   // Retire and flush port registers
@@ -32,6 +33,7 @@ module vdu_inflight (
 
   logic [7:0]         entry_tag [ENTRIES];
   logic [10:0]        entry_pos [ENTRIES];
+  logic [ENTRIES-1:0] entry_retired;
   logic [ENTRIES-1:0] entry_valid;
   logic [5:0]         head;
   logic [5:0]         tail;
@@ -106,19 +108,25 @@ module vdu_inflight (
 
     logic [7:0]  stored_tag;
     logic [10:0] stored_pos;
+    logic        stored_retired;
 
     always_ff @(posedge entry_clk) begin
-      stored_tag <= write_second[i] ? write_tag1 : write_tag0;
-      stored_pos <= write_second[i] ? write_pos1 : write_pos0;
+      stored_tag     <= write_second[i] ? write_tag1 : write_tag0;
+      stored_pos     <= write_second[i] ? write_pos1 : write_pos0;
+      stored_retired <= write_second[i] ? write_retired[1] : write_retired[0];
     end
 
-    assign entry_tag[i] = stored_tag;
-    assign entry_pos[i] = stored_pos;
+    assign entry_tag[i]     = stored_tag;
+    assign entry_pos[i]     = stored_pos;
+    assign entry_retired[i] = stored_retired;
   end
 
   // ------------------------------------------------------------------------
   // Retire: retired entries form a run from the head
   // ------------------------------------------------------------------------
+  // An instruction that retired before stage D took it is written with its
+  // retired mark. It leaves in the next cycle and is never flushed, because
+  // its tag may already lie 128 behind the reorder buffer's.
   logic [ENTRIES-1:0] retired;
   logic [ENTRIES-1:0] head_onehot;
   logic [ENTRIES-1:0] new_head_onehot;
@@ -126,7 +134,7 @@ module vdu_inflight (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      retired[i]     = retire_valid & entry_valid[i] & (8'(entry_tag[i] - retire_tag - 8'd1) >= 8'd128);
+      retired[i]     = entry_valid[i] & (entry_retired[i] | (retire_valid & (8'(entry_tag[i] - retire_tag - 8'd1) >= 8'd128)));
       head_onehot[i] = head == 6'(i);
     end
     for (int i = 0; i < ENTRIES; i++)
@@ -151,7 +159,7 @@ module vdu_inflight (
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      flushed[i] = flush_valid & entry_valid[i] & (8'(entry_tag[i] - flush_tag - 8'd1) < 8'd128);
+      flushed[i] = flush_valid & entry_valid[i] & ~entry_retired[i] & (8'(entry_tag[i] - flush_tag - 8'd1) < 8'd128);
     end
     for (int i = 0; i < ENTRIES; i++)
       first_flushed[i] = flushed[i] & (head_onehot[i] | ~flushed[(i + ENTRIES - 1) % ENTRIES]);

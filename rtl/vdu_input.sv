@@ -17,9 +17,11 @@ module vdu_input (
   input  logic [15:0]  disp_tag,
   output logic         disp_ready,
 
-  // Flush port register
+  // Flush and retire port registers
   input  logic         flush_valid,
   input  logic [7:0]   flush_tag,
+  input  logic         retire_valid,
+  input  logic [7:0]   retire_tag,
 
   // Stage D
   input  logic         init_done,
@@ -27,6 +29,7 @@ module vdu_input (
   input  logic         take1,
   output logic [1:0]   slot_valid,
   output logic [1:0]   slot_dead,
+  output logic [1:0]   slot_retired,
   output logic [1:0]   slot_config,
   output logic [63:0]  slot_insn,
   output logic [127:0] slot_rs1,
@@ -118,7 +121,7 @@ module vdu_input (
   assign port_entry[1].port = port_slot1;
 
   // ------------------------------------------------------------------------
-  // Kill by tag
+  // Kill and retire by tag
   // ------------------------------------------------------------------------
   function automatic logic younger(input logic [7:0] tag, input logic [7:0] reference);
     return 8'(tag - reference - 8'd1) < 8'd128;
@@ -129,6 +132,7 @@ module vdu_input (
   // ------------------------------------------------------------------------
   entry_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0] queue_dead;
+  logic [DEPTH-1:0] queue_retired;
   logic [2:0] queue_count;
   logic [1:0] take_count;
   logic [2:0] base;
@@ -139,43 +143,59 @@ module vdu_input (
   // Sources in shift order: the queue shifted by the take count, then the port slots
   entry_t [DEPTH-1:0] next_entry;
   logic [DEPTH-1:0] next_dead;
+  logic [DEPTH-1:0] next_retired;
   logic [DEPTH-1:0] next_load;
   logic [DEPTH+1:0] source_kill;
+  logic [DEPTH+1:0] source_retired;
 
+  // A waiting instruction is marked at the first retire that covers it and
+  // its tag is not compared again, because the reorder buffer's tags can
+  // move 128 on while it waits. A retire applies before a flush.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
-      source_kill[i] = flush_valid & ~queue[i].port.config_packet & younger(queue[i].port.tag, flush_tag);
-    for (int i = 0; i < 2; i++)
-      source_kill[DEPTH+i] = flush_valid & ~port_entry[i].port.config_packet & younger(port_entry[i].port.tag, flush_tag);
+    for (int i = 0; i < DEPTH; i++) begin
+      source_retired[i] = queue_retired[i] | (retire_valid & ~younger(queue[i].port.tag, retire_tag));
+      source_kill[i]    = flush_valid & ~queue[i].port.config_packet & ~source_retired[i] & younger(queue[i].port.tag, flush_tag);
+    end
+    for (int i = 0; i < 2; i++) begin
+      source_retired[DEPTH+i] = retire_valid & ~younger(port_entry[i].port.tag, retire_tag);
+      source_kill[DEPTH+i]    = flush_valid & ~port_entry[i].port.config_packet & ~source_retired[DEPTH+i]
+                                & younger(port_entry[i].port.tag, flush_tag);
+    end
   end
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
       next_entry[j] = (take_count == 2'd2) ? queue[(j + 2) % DEPTH] : queue[(j + 1) % DEPTH];
-      next_dead[j]  = 1'b0;
-      next_load[j]  = 1'b0;
+      next_dead[j]    = 1'b0;
+      next_retired[j] = 1'b0;
+      next_load[j]    = 1'b0;
       if (3'(j) < base) begin
         case (take_count)
           2'd0: begin
-            next_dead[j] = queue_dead[j] | source_kill[j];
+            next_dead[j]    = queue_dead[j] | source_kill[j];
+            next_retired[j] = source_retired[j];
           end
           2'd1: begin
-            next_dead[j]  = queue_dead[(j + 1) % DEPTH] | source_kill[(j + 1) % DEPTH];
-            next_load[j]  = 1'b1;
+            next_dead[j]    = queue_dead[(j + 1) % DEPTH] | source_kill[(j + 1) % DEPTH];
+            next_retired[j] = source_retired[(j + 1) % DEPTH];
+            next_load[j]    = 1'b1;
           end
           default: begin
-            next_dead[j]  = queue_dead[(j + 2) % DEPTH] | source_kill[(j + 2) % DEPTH];
-            next_load[j]  = 1'b1;
+            next_dead[j]    = queue_dead[(j + 2) % DEPTH] | source_kill[(j + 2) % DEPTH];
+            next_retired[j] = source_retired[(j + 2) % DEPTH];
+            next_load[j]    = 1'b1;
           end
         endcase
       end else if ((3'(j) == base) & port_valid[0]) begin
-        next_entry[j] = port_entry[0];
-        next_dead[j]  = source_kill[DEPTH];
-        next_load[j]  = 1'b1;
+        next_entry[j]   = port_entry[0];
+        next_dead[j]    = source_kill[DEPTH];
+        next_retired[j] = source_retired[DEPTH];
+        next_load[j]    = 1'b1;
       end else if ((3'(j) == base + 3'd1) & port_valid[1]) begin
-        next_entry[j] = port_entry[1];
-        next_dead[j]  = source_kill[DEPTH+1];
-        next_load[j]  = 1'b1;
+        next_entry[j]   = port_entry[1];
+        next_dead[j]    = source_kill[DEPTH+1];
+        next_retired[j] = source_retired[DEPTH+1];
+        next_load[j]    = 1'b1;
       end
     end
   end
@@ -205,11 +225,13 @@ module vdu_input (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_dead  <= '0;
-      queue_count <= 3'd0;
+      queue_dead    <= '0;
+      queue_retired <= '0;
+      queue_count   <= 3'd0;
     end else begin
-      queue_dead  <= next_dead;
-      queue_count <= next_count;
+      queue_dead    <= next_dead;
+      queue_retired <= next_retired;
+      queue_count   <= next_count;
     end
   end
 
@@ -228,14 +250,15 @@ module vdu_input (
   // ------------------------------------------------------------------------
   // Slots
   // ------------------------------------------------------------------------
-  assign slot_valid  = {queue_count > 3'd1, queue_count != 3'd0};
-  assign slot_dead   = queue_dead[1:0];
-  assign slot_config = {queue[1].port.config_packet, queue[0].port.config_packet};
-  assign slot_insn   = {queue[1].port.insn, queue[0].port.insn};
-  assign slot_rs1    = {queue[1].port.rs1, queue[0].port.rs1};
-  assign slot_rs2    = {queue[1].port.rs2, queue[0].port.rs2};
-  assign slot_tag    = {queue[1].port.tag, queue[0].port.tag};
-  assign slot_record = {queue[1].record, queue[0].record};
+  assign slot_valid   = {queue_count > 3'd1, queue_count != 3'd0};
+  assign slot_dead    = queue_dead[1:0];
+  assign slot_retired = source_retired[1:0];
+  assign slot_config  = {queue[1].port.config_packet, queue[0].port.config_packet};
+  assign slot_insn    = {queue[1].port.insn, queue[0].port.insn};
+  assign slot_rs1     = {queue[1].port.rs1, queue[0].port.rs1};
+  assign slot_rs2     = {queue[1].port.rs2, queue[0].port.rs2};
+  assign slot_tag     = {queue[1].port.tag, queue[0].port.tag};
+  assign slot_record  = {queue[1].record, queue[0].record};
 
   // ------------------------------------------------------------------------
   // Control registers
