@@ -55,7 +55,7 @@
       "+test=crack",
       "+test=random +seed=1",
       "+test=vset +seed=1",
-      "+test=dequeue",
+      "+test=dequeue,retired_flush,retired_stream,retired_input",
       "+test=flush +seed=1",
       "+test=versions,ring_flush",
       "+test=reset,reset_rob +seed=1",

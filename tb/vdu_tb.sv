@@ -258,6 +258,7 @@ module vdu_tb;
   int          expect_insn;
   int          expect_index;
   int          csr_ptr;
+  int          delivery_ptr;
   int          marker_cycles[$];
   int          drain_boundary[$];
 
@@ -511,7 +512,8 @@ module vdu_tb;
 
   // Flush marker: squash by tag, and check that the tag kills exactly the flushed micro-ops
   function automatic void receive_marker(logic [7:0] tag);
-    bit served;
+    bit         served;
+    logic [7:0] flush_tags[$];
     served = 0;
     for (int k = 0; k < model.flushes; k++) begin
       // A marker two cycles after a flush covers it only if its tag kills as much
@@ -521,14 +523,17 @@ module vdu_tb;
             (model.flush_tag[k] == tag || younger(model.flush_tag[k], tag))))) begin
         model.marker_seen[k] = 1;
         served = 1;
+        flush_tags.push_back(model.flush_tag[k]);
       end
     end
     if (!served) begin
       bit recent;
       recent = 0;
       for (int k = 0; k < model.flushes; k++)
-        if (model.flush_cycle[k] >= cyc - 3 && model.flush_cycle[k] <= cyc - 2)
+        if (model.flush_cycle[k] >= cyc - 3 && model.flush_cycle[k] <= cyc - 2) begin
           recent = 1;
+          flush_tags.push_back(model.flush_tag[k]);
+        end
       if (!recent)
         fail($sformatf("flush marker (tag %02x) with no flush two or three cycles before", tag));
     end
@@ -543,6 +548,21 @@ module vdu_tb;
       if (entry.squashed || entry.insn == null)
         continue;
       kill = younger(entry.insn.tag, tag);
+
+      // Micro-ops of retired instructions are never squashed, because no
+      // flush reaches a retired instruction. Once the reorder buffer's tags
+      // have moved 128 past such a tag it reads as younger than any flush,
+      // so the marker is judged wrong only where its flush's tag keeps it.
+      if (entry.insn.retired) begin
+        bit reached;
+        reached = 0;
+        foreach (flush_tags[j])
+          reached |= younger(entry.insn.tag, flush_tags[j]);
+        if (kill && !reached)
+          fail($sformatf("flush marker tag %02x reaches retired micro-op of tag %02x, which its flush keeps", tag,
+                         entry.insn.tag));
+        continue;
+      end
       if (!entry.insn.flushed && kill)
         fail($sformatf("flush marker tag %02x squashes live micro-op of tag %02x", tag, entry.insn.tag));
       if (entry.insn.flushed && model.marker_seen[entry.insn.flush_id] && !kill)
@@ -1027,6 +1047,7 @@ module vdu_tb;
     expect_insn      = 0;
     expect_index     = 0;
     csr_ptr          = 0;
+    delivery_ptr     = 0;
     drain_boundary.delete();
     seq_last_version = -1;
     lsu_last_version = -1;
@@ -1386,6 +1407,15 @@ module vdu_tb;
       return 0;
     if (seq_queue.size() > 0 || lsu_queue.size() > 0)
       return 0;
+
+    // Every expected micro-op delivered. Retired instructions count too,
+    // because an instruction can retire before its micro-ops leave.
+    while (delivery_ptr < model.prog.size() &&
+           (model.prog[delivery_ptr].flushed || model.prog[delivery_ptr].delivered >= model.prog[delivery_ptr].count))
+      delivery_ptr++;
+    if (delivery_ptr < model.prog.size())
+      return 0;
+
     for (int i = model.retire_ptr; i < model.prog.size(); i++) begin
       Insn insn;
       insn = model.prog[i];
@@ -1424,8 +1454,8 @@ module vdu_tb;
       insn = model.prog[i];
       if (insn.flushed || (insn.delivered == insn.count && (!insn.needs_report() || insn.reported)))
         continue;
-      $display("  outstanding tag %02x insn %08x kind %0d: %0d of %0d micro-ops, reported %0d",
-               insn.tag, insn.enc, insn.kind, insn.delivered, insn.count, insn.reported);
+      $display("  outstanding tag %02x insn %08x kind %0d: %0d of %0d micro-ops, reported %0d, retired %0d",
+               insn.tag, insn.enc, insn.kind, insn.delivered, insn.count, insn.reported, insn.retired);
       shown++;
     end
   endfunction
@@ -3486,6 +3516,243 @@ module vdu_tb;
   endtask
 
   // ========================================================================
+  // Instructions retired before decode
+  // ========================================================================
+
+  localparam logic [31:0] VADD_V1_V2_V3 = 32'h0221_80d7;
+  localparam logic [31:0] VADD_V4_V5_V6 = 32'h0253_0257;
+
+  localparam int ROUND_LATER_FLUSH   = 0;
+  localparam int ROUND_LATER_RETIRE  = 1;
+  localparam int ROUND_FLUSH_WAITING = 2;
+
+  // Idle block at e8 m1, mode 0 and rate cap 3, with every instruction
+  // retired. The test drives every retire from here on.
+  task automatic retired_setup();
+    tag_gap_max = 0;
+    core_width  = 2;
+    auto_retire = 1;
+    seq_hold    = 0;
+    push_packet(0, 0);
+    push_packet(1, 3);
+    push_vset(E8, M1);
+    wait_done(2000, "work before the retired instruction");
+    auto_retire = 0;
+  endtask
+
+  // A drain packet in slot 0 and vadd.vv A in slot 1 of one transfer, and a
+  // retire of A in the next cycle, while A waits behind the drain
+  task automatic drain_and_retire(output Insn insn);
+    int first;
+    int packets;
+    first   = model.prog.size();
+    packets = packets_total;
+    push_packet(2, 1);
+    push(VADD_V1_V2_V3);
+    while (model.prog.size() == first)
+      step();
+    insn = model.prog[first];
+    expect_true(packets_total == packets + 1 && drain_boundary.size() == 1 && insn.kind == K_NORMAL &&
+                insn.count == 1, "drain packet and vadd.vv not transferred together");
+    plan_rob(cyc + 1, 0, insn.tag);
+    retire_tag = insn.tag;
+  endtask
+
+  // One instruction in slot 0 with the core's next tag
+  task automatic transfer_one(logic [31:0] enc, output Insn insn);
+    int first;
+    first = model.prog.size();
+    push(enc);
+    while (model.prog.size() == first)
+      step();
+    insn = model.prog[first];
+  endtask
+
+  // Steps until every micro-op of an instruction has been on uop_, each
+  // compared with the model's word
+  task automatic await_uops(Insn insn, int limit, string what);
+    int start;
+    int seen;
+    start = cyc;
+    seen  = 0;
+    while (seen < insn.count && cyc - start < limit) begin
+      step();
+      for (int i = 0; i < 4; i++)
+        if (uop_valid[i] && uop_data[128*i+101 +: 8] == insn.tag && seen < insn.count) begin
+          if (uop_data[128*i +: 128] !== insn.uop(seen))
+            fail($sformatf("%s: micro-op mismatch\n  got      %s\n  expected %s", what,
+                           uop_text(uop_data[128*i +: 128]), uop_text(insn.uop(seen))));
+          seen++;
+        end
+    end
+    if (seen < insn.count)
+      fail($sformatf("%s: %0d of %0d micro-ops of tag %02x on uop_ within %0d cycles of cycle %0d", what, seen,
+                     insn.count, insn.tag, limit, start));
+    else
+      $display("%s: micro-op of tag %02x on uop_ in cycle %0d", what, insn.tag, cyc);
+  endtask
+
+  // vadd.vv one a cycle, each retired once delivered; every one must be
+  // transferred and delivered within the limit
+  task automatic vadd_stream(int count, int limit, string what);
+    int first;
+    int start;
+    int delivered;
+    first = model.prog.size();
+    start = cyc;
+    core_width  = 1;
+    auto_retire = 1;
+    for (int i = 0; i < count; i++)
+      push_op(6'h00, IVV);
+    delivered = 0;
+    while (delivered < count && cyc - start < limit) begin
+      step();
+      delivered = 0;
+      for (int i = first; i < model.prog.size(); i++)
+        delivered += (model.prog[i].delivered == model.prog[i].count);
+    end
+    if (delivered < count)
+      fail($sformatf("%s: %0d of %0d transferred and %0d delivered within %0d cycles", what,
+                     model.prog.size() - first, count, delivered, limit));
+    else
+      $display("%s: %0d transferred and delivered in %0d cycles", what, count, cyc - start);
+    core_width = 2;
+  endtask
+
+  // A retires behind a drain before decode takes it. B, 127 tags on, is
+  // transferred with the reorder buffer full, and a flush of the newest tag
+  // follows. B is older than the flush and must be delivered.
+  task automatic test_retired_flush();
+    Insn        older;
+    Insn        kept;
+    logic [7:0] flush_tag;
+
+    retired_setup();
+    drain_and_retire(older);
+    await_uops(older, 30, "retired_flush: A, retired behind a drain");
+    while (cyc < older.cycle + 30)
+      step();
+
+    // Scalar instructions hold the tags between A and B
+    next_tag = older.tag + 8'd127;
+    transfer_one(VADD_V4_V5_V6, kept);
+    flush_tag = kept.tag + 8'd1;
+    plan_rob(cyc + 3, 1, flush_tag);
+    $display("retired_flush: A tag %02x retired in cycle %0d, B tag %02x in cycle %0d, flush tag %02x in cycle %0d",
+             older.tag, older.cycle + 1, kept.tag, kept.cycle, flush_tag, cyc + 3);
+    await_uops(kept, 40, "retired_flush: B, older than the flush");
+    expect_true(!kept.flushed, "retired_flush: the model flushed B");
+    auto_retire = 1;
+    wait_done(2000, "retired_flush: work after the flush");
+  endtask
+
+  // As retired_flush up to B, then a retire of the newest tag and a stream
+  // of vadd.vv, which must all be transferred and delivered
+  task automatic test_retired_stream();
+    Insn older;
+    Insn kept;
+
+    retired_setup();
+    drain_and_retire(older);
+    await_uops(older, 30, "retired_stream: A, retired behind a drain");
+    while (cyc < older.cycle + 30)
+      step();
+    next_tag = older.tag + 8'd127;
+    transfer_one(VADD_V4_V5_V6, kept);
+    await_uops(kept, 30, "retired_stream: B");
+    while (cyc < kept.cycle + 40)
+      step();
+
+    // Retire of the newest tag, then the stream
+    plan_rob(cyc + 1, 0, kept.tag + 8'd1);
+    retire_tag = kept.tag + 8'd1;
+    next_tag   = kept.tag + 8'd2;
+    step();
+    vadd_stream(160, 480, "retired_stream: vadd.vv after the retire of the newest tag");
+    wait_done(2000, "retired_stream: the stream");
+  endtask
+
+  // 48 micro-ops fill the sequencer, which returns no credit, and vadd.vv X
+  // waits for a credit. A drain and vadd.vv A follow, and A retires while
+  // it waits in the input stage. The reorder buffer then retires scalar
+  // instructions up to 128 tags past A.
+  task automatic input_round(int round);
+    Insn older;
+    Insn waiting;
+    Insn kept;
+    int  first;
+    int  start;
+
+    retired_setup();
+    seq_hold = 1;
+    start = delivered_total;
+    first = model.prog.size();
+    for (int i = 0; i < CREDITS + 1; i++)
+      push_op(6'h00, IVV);
+    while (model.prog.size() < first + CREDITS + 1)
+      step();
+    run(20);
+    waiting = model.prog[first + CREDITS];
+    expect_true(delivered_total - start == CREDITS && waiting.delivered == 0,
+                $sformatf("retired_input: %0d micro-ops out and X delivered %0d, expected 48 and 0",
+                          delivered_total - start, waiting.delivered));
+    drain_and_retire(older);
+    step();
+
+    // Two scalar instructions a cycle, one retire a cycle
+    for (int k = 1; k <= 64; k++) begin
+      plan_rob(cyc + 1, 0, older.tag + 8'(2 * k));
+      retire_tag = older.tag + 8'(2 * k);
+      step();
+    end
+    expect_true(older.delivered == 0 && drain_boundary.size() == 1,
+                "retired_input: A left the input stage before the credits returned");
+
+    // Flush of the retire tag while A waits, then credits
+    if (round == ROUND_FLUSH_WAITING) begin
+      plan_rob(cyc + 1, 1, retire_tag);
+      $display("retired_input: A tag %02x retired in cycle %0d, flush tag %02x in cycle %0d while A waits",
+               older.tag, older.cycle + 1, retire_tag, cyc + 1);
+      run(4);
+    end
+    seq_hold = 0;
+    await_uops(older, 60, "retired_input: A, retired in the input stage");
+    if (round == ROUND_FLUSH_WAITING) begin
+      auto_retire = 1;
+      wait_done(2000, "retired_input: work after the flush while A waits");
+      return;
+    end
+
+    // B with the tag after the retired ones, then a flush or a retire of the
+    // next tag
+    run(10);
+    next_tag = retire_tag + 8'd1;
+    transfer_one(VADD_V4_V5_V6, kept);
+    if (round == ROUND_LATER_FLUSH) begin
+      plan_rob(cyc + 3, 1, kept.tag + 8'd1);
+      $display("retired_input: A tag %02x, B tag %02x in cycle %0d, flush tag %02x in cycle %0d", older.tag,
+               kept.tag, kept.cycle, kept.tag + 8'd1, cyc + 3);
+      await_uops(kept, 40, "retired_input: B, older than the flush");
+      auto_retire = 1;
+      wait_done(2000, "retired_input: work after the flush");
+      return;
+    end
+    plan_rob(cyc + 3, 0, kept.tag + 8'd1);
+    run(3);
+    retire_tag = kept.tag + 8'd1;
+    next_tag   = kept.tag + 8'd2;
+    vadd_stream(160, 480, "retired_input: vadd.vv after the retire past B");
+    expect_true(kept.delivered == kept.count, "retired_input: B never delivered");
+    wait_done(2000, "retired_input: the stream");
+  endtask
+
+  task automatic test_retired_input();
+    input_round(ROUND_LATER_FLUSH);
+    input_round(ROUND_LATER_RETIRE);
+    input_round(ROUND_FLUSH_WAITING);
+  endtask
+
+  // ========================================================================
   // Main sequence and watchdog
   // ========================================================================
 
@@ -3513,23 +3780,26 @@ module vdu_tb;
   task automatic run_test(string name);
     $display("test %s from cycle %0d", name, cyc);
     case (name)
-      "workload":   test_workload();
-      "crack":      test_crack();
-      "random":     test_random();
-      "vset":       test_vset();
-      "dequeue":    test_dequeue();
-      "flush":      test_flush();
-      "versions":   test_versions();
-      "reset":      test_reset();
-      "config":     test_config();
-      "illegal":    begin test_reserved(); test_illegal(); end
-      "reserved":   test_reserved();
-      "ff":         test_ff();
-      "reads":      test_reads();
-      "convert":    test_convert();
-      "ring_flush": test_ring_flush();
-      "reset_rob":  test_reset_rob();
-      default:      fail($sformatf("unknown test %s", name));
+      "workload":       test_workload();
+      "crack":          test_crack();
+      "random":         test_random();
+      "vset":           test_vset();
+      "dequeue":        test_dequeue();
+      "flush":          test_flush();
+      "versions":       test_versions();
+      "reset":          test_reset();
+      "config":         test_config();
+      "illegal":        begin test_reserved(); test_illegal(); end
+      "reserved":       test_reserved();
+      "ff":             test_ff();
+      "reads":          test_reads();
+      "convert":        test_convert();
+      "ring_flush":     test_ring_flush();
+      "reset_rob":      test_reset_rob();
+      "retired_flush":  test_retired_flush();
+      "retired_stream": test_retired_stream();
+      "retired_input":  test_retired_input();
+      default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -3555,6 +3825,7 @@ module vdu_tb;
     expect_insn      = 0;
     expect_index     = 0;
     csr_ptr          = 0;
+    delivery_ptr     = 0;
     last_progress    = 0;
     window_start     = 0;
     window_uops      = 0;
