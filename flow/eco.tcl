@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl  Timing repair on the routed database by flavour swaps
+# eco.tcl  Slew and timing repair by flavour swaps after routing
 # ==========================================================================
 
 source [file dirname [info script]]/load.tcl
@@ -173,6 +173,37 @@ proc worst_clock_slew {} {
     if {$slew ne "" && $slew > $worst} { set worst $slew }
   }
   return $worst
+}
+
+# Signal slew. Sign-off holds every pin to the Liberty's 320 ps at SS, and
+# every net with a pin over 310 ps gets its driver one flavour faster. Run
+# 15's one such net, the end of scan chain 0 from a skid-buffer flop to the
+# south edge, read 326.9 ps at SS, and 284.0 ps with an SLVT flop.
+proc signal_slew_round {limit} {
+  read_extraction
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    if {$inst ni $drivers} { lappend drivers $inst }
+  }
+  set swaps 0
+  foreach inst $drivers {
+    set next [swap_master [get_property $inst ref_name] fast]
+    if {$next eq ""} continue
+    swap_cell $inst $next
+    incr swaps
+  }
+  puts "eco: signal slew round, [llength $drivers] nets over $limit ps at SS, $swaps swaps"
+  return $swaps
+}
+
+set signal_slew_limit 310.0
+for {set round 1} {$round <= 2} {incr round} {
+  if {![signal_slew_round $signal_slew_limit]} break
 }
 
 set clock_slew_limit 60.0
