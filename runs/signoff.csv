@@ -33,18 +33,18 @@ vdu,bench_vset_pairs_insn_per_cycle,2
 vdu,bench_vset_pairs_uops_per_cycle,1
 vdu,bench_workload_end_ns,718.8
 vdu,bench_workload_start_ns,93.8
-vdu,cell_area_um2,8649.99
+vdu,cell_area_um2,8841.15
 vdu,core_area_um2,26241.8
 vdu,die_area_um2,27680
 vdu,excepted_endpoints,0
 vdu,exceptions,1
-vdu,hold_slack_ns,0.003322
+vdu,hold_slack_ns,0.003015
 vdu,period_ns,1.25
-vdu,power_mw,132.3
-vdu,setup_slack_ns,0.021834
-vdu,synth_cells,55486
-vdu,timed_endpoints,49936
-vdu,wire_length_um,692401
+vdu,power_mw,132.748
+vdu,setup_slack_ns,0.012515
+vdu,synth_cells,56210
+vdu,timed_endpoints,50311
+vdu,wire_length_um,725450
 vdu_eco1,bench_after_flush_0_insn_per_cycle,2
 vdu_eco1,bench_after_flush_0_uops_per_cycle,4
 vdu_eco1,bench_after_flush_1_insn_per_cycle,2
