@@ -191,7 +191,7 @@ balances its own registers to that mean.
 
 A register's clock arrival is taken midway between its early and its late
 arrival, each with the 5% derate, measured from the ``clk`` pin. The mean
-is over the block's registers (9,082 in release 1.2); clock gates and macros are left out.
+is over the block's registers (9,157 in release 1.3); clock gates and macros are left out.
 For integration, the arrival is read with the integration SDC, which gives
 ``clk`` a 60 ps transition and no driving cell, and with the views' SPEF
 (``flow/views/arrival.tcl``, and ``flow/views/port_arrival.tcl`` for the
@@ -199,7 +199,7 @@ port registers: those that a port reaches, or that reach a port, through
 logic alone). These are the figures that the hand-off SDC's budgets count
 from (section 9.1), and the only ones the core's integrators need.
 
-.. table:: Clock arrival at the registers, integration SDC (release 1.1: run 12; release 1.2: run 14)
+.. table:: Clock arrival at the registers, integration SDC (release 1.1: run 12; release 1.2: run 14; release 1.3: run 15)
 
    ======  =======  ==================  ======================  ======================
    corner  release  registers' mean     port registers          port registers off
@@ -207,33 +207,36 @@ from (section 9.1), and the only ones the core's integrators need.
    ======  =======  ==================  ======================  ======================
    SS      1.1      349.7               316.1 to 364.5          33.6 (east edge)
    SS      1.2      341.8               316.9 to 362.4          24.9 (west edge)
+   SS      1.3      365.8               328.7 to 370.5          37.1 (east edge)
    FF      1.1      213.1               192.2 to 222.4          20.9 (east edge)
    FF      1.2      206.9               193.4 to 224.0          17.1 (east edge)
+   FF      1.3      223.1               197.9 to 228.5          25.2 (east edge)
    ======  =======  ==================  ======================  ======================
 
 Release 1.0's figures equal release 1.1's.
 
 Sign-off times the block with its own SDC, which drives ``clk``, like every
 input, through a BUFx4 driving cell, and with its own extraction. Its
-figures for release 1.2 (run 14) describe the block under those
+figures for release 1.3 (run 15) describe the block under those
 constraints: the clock latency, the registers' mean at SS by the same
-definition, is 356.2 ps. Sign-off's port skew is the largest offset from
+definition, is 382.3 ps. Sign-off's port skew is the largest offset from
 that mean of a register on a port path, in each mode and corner, against
-5% of the mode's period. It is 46.1 ps, in ``shift`` at SS, where the scan
-chains put all 9,082 registers on port paths and the limit is 500 ps; in
-``func`` it is 36.9 ps at SS over 1,023 registers, against 62.5 ps. The
+5% of the mode's period. It is 81.4 ps, in ``shift`` at SS, where the scan
+chains put all 9,157 registers on port paths and the limit is 500 ps; in
+``func`` it is 59.3 ps at SS over 1,023 registers, against 62.5 ps, at a
+tracker version register (``u_front.u_tracker.g_version[17]``). The
 table above counts only the 999 registers that a port reaches, or that
-reach a port, through logic alone, which read 24.9 ps at SS under the
-block's own SDC as under the integration SDC (``flow/views/arrival.tcl`` and
-``port_arrival.tcl`` run with ``constraints/vdu_func.sdc``). The worst
-clock slew at a register is 43.5 ps at TT, against sign-off's limit of
-60 ps.
+reach a port, through logic alone, which read 38.1 ps at SS under the
+block's own SDC against 37.1 ps under the integration SDC
+(``flow/views/arrival.tcl`` and ``port_arrival.tcl`` run with
+``constraints/vdu_func.sdc``). The worst clock slew at a register is
+47.2 ps at TT, against sign-off's limit of 60 ps.
 
 In mode ``shift`` the clock runs at 100 MHz and ``scan_en`` is high. Every
 clock gate then passes the clock and both enables of every macro are held
 low. The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the south
-edge. In release 1.2 chains 0, 2, 5, 8, 10 and 13 hold 567 flip-flops and
-the others 568 (9,082 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
+edge. In release 1.3 chains 3, 6, 9, 12 and 15 hold 573 flip-flops and
+the others 572 (9,157 in all). Each scan flip-flop inverts, so ``scan_out[k]`` gives the bit
 shifted in L cycles earlier, inverted when L is odd.
 
 In ``func``, ``scan_en`` is held at 0 by case analysis, and ``scan_in`` and
@@ -258,12 +261,12 @@ each rail, with 16 um pads, at the positions below (die coordinates).
    VSS   31.5, 81.5, 131.5           23, 73, 123, 173
    ====  ==========================  ==========================
 
-The block's own worst drop, from sign-off's analysis of release 1.2's
-final database (run 14) with this grid and bump map, is 8.65 mV (1.37%) on
-VDD and 8.31 mV (1.32%) on VSS at SS, against the limit of 18.9 mV (3%) per
+The block's own worst drop, from sign-off's analysis of release 1.3's
+final database (run 15) with this grid and bump map, is 8.64 mV (1.37%) on
+VDD and 8.33 mV (1.32%) on VSS at SS, against the limit of 18.9 mV (3%) per
 rail. The levels share that limit, so the chip's own grid and package may
 add up to 10.2 mV on VDD and 10.5 mV on VSS at these bumps. The analysis
-gives the macros 111.2 mW of the block's 132.3 mW, because sign-off
+gives the macros 111.2 mW of the block's 132.7 mW, because sign-off
 adds the clock-pin energy of the macros' Liberty to the specification's
 estimates of 1.2 and 0.6 mW a macro.
 
@@ -322,7 +325,7 @@ scalar core treats the reset as a flush of it.
 ``build/vdu/views/``. They are listed below. The abstract and the four
 timing models are also committed in ``views/``, and sign-off's rebuilt
 check compares them with a fresh build. The GDS, netlist, SPEF and SDC are
-built only. Their checksums for run 14 are in the release 1.2 notes.
+built only. Their checksums for run 15 are in the release 1.3 notes.
 
 Release 1.1 is release 1.0 with ECO 1, whose views ``make eco1-views``
 builds by the same rules from the ECO's final database into
@@ -383,29 +386,33 @@ no edge through the kit's ICG while SE is held at 1, so a gated reference
 would have no clock in a shift session that holds ``scan_en`` at 1 by case
 analysis, as the core's own SDC may. The reference and its arrival are given
 below. Each arrival is measured from the ``clk`` pin and lies midway between
-the early and late arrival with the 5% derates, on release 1.2's final
-database (run 14) with the views' ``vdu_SS.spef``.
+the early and late arrival with the 5% derates, on release 1.3's final
+database (run 15) with the views' ``vdu_SS.spef``.
 
-.. table:: Budget reference (run 14, final database)
+.. table:: Budget reference (run 15, final database)
 
    ======  ===========================  ======================  ==================
-   corner  mean of 9,082 registers      reference register      reference less
+   corner  mean of 9,157 registers      reference register      reference less
            from ``clk`` (ps)            from ``clk`` (ps)       mean (ps)
    ======  ===========================  ======================  ==================
-   SS      341.8                        342.6                   +0.8
-   FF      206.9                        205.9                   -1.0
+   SS      365.8                        351.4                   -14.3
+   FF      223.1                        216.1                   -7.0
    ======  ===========================  ======================  ==================
 
-The reference register is ``u_front.u_inflight.entry_valid[34]$_SDFF_PP0_``.
-Its pin name follows the netlist, so a new netlist needs a new SDC from
-``make views``. Each budget in the view is therefore at most 1.0 ps from
-the budget of the interface specification.
+The reference register is ``u_front.u_csr.csr_tag[1]$_DFF_P_``. Its pin
+name follows the netlist, so a new netlist needs a new SDC from ``make
+views``. In release 1.3 the 720 free-running registers all take the clock
+before the mean, the latest at 351.4 ps at SS, because the gated
+registers' leaves reach up to 447.2 ps. Each budget in the view is
+therefore up to 14.3 ps from the budget of the interface specification at
+SS and 7.0 ps at FF, measured from an earlier edge. In release 1.2 the
+difference was at most 1.0 ps.
 
 A shift session that holds ``scan_en`` at 1 must read the kit's SEQ
 libraries without the condition ``(ENA) + (!ENA * SE)`` on the ICG's GCLK
 fall arc, as ``flow/views/libraries.tcl`` does. With the files as shipped,
-8,370 of the 9,084 registers then sit behind a gate that passes no clock, and
-1,754 setup and hold checks at the ports go untimed. The view SDC of
+8,370 of release 1.1's 9,084 registers then sat behind a gate that passes no clock, and
+1,754 setup and hold checks at the ports went untimed. The view SDC of
 ``shift`` does not hold ``scan_en``.
 
 ``make check-views-sdc`` reads each view SDC in plain ``sta`` with the
@@ -415,16 +422,16 @@ fails on a ``source`` command in the SDC, on any warning or error that
 analysis does not hold. ``make test-views-sdc`` shows it failing on an SDC
 that sources the sign-off helper, one whose west outputs lost their hold
 budget, one with a query that matches no port and one whose reference
-register is missing from the netlist. The results on release 1.2's final
-database (run 14) are given below.
+register is missing from the netlist. The results on release 1.3's final
+database (run 15) are given below.
 
-.. table:: View SDC check (run 14, SS)
+.. table:: View SDC check (run 15, SS)
 
    =======  ===========  =======================  =========================
    mode     ports timed  held by case analysis    worst port slack (ps)
    =======  ===========  =======================  =========================
-   func     1,025        1 (``scan_en``)          setup 302.0, hold 54.8
-   shift    1,026        0                        setup 2,896.4, hold 54.8
+   func     1,025        1 (``scan_en``)          setup 232.4, hold 28.8
+   shift    1,026        0                        setup 2,815.3, hold 28.8
    =======  ===========  =======================  =========================
 
 9.2 Timing models and output loads
@@ -435,11 +442,11 @@ pin at an abutting edge with no wire (the kit's BUFx4 input is 0.53 fF).
 The high end is a receiver behind about 100 um of M4 or M5, which the
 platform puts at 0.19 and 0.17 fF/um, and a top-level route longer than
 that must be buffered in the core. Each output is driven by a
-BUFx4_ASAP7_75t_L, whose limit is 184 fF. On run 14's final database the
-late clock-to-output at SS grows by 1.3 to 1.7 ps per fF over the range,
+BUFx4_ASAP7_75t_L, whose limit is 184 fF. On run 15's final database the
+late clock-to-output at SS grows by 1.2 to 1.7 ps per fF over the range,
 and with every output at 20 fF, timed in ``sta`` with ``vdu_func.sdc`` and
-the SPEF at SS, every output still has at least 286.8 ps of its budget left
-(``scan_out[15]``; of the functional outputs, ``lsu_reset`` with 365.4 ps).
+the SPEF at SS, every output still has at least 212.0 ps of its budget left
+(``seq_rsp_vtype[6]``, which has 232.4 ps at its SDC load).
 The range and the SDC loads are given below by group.
 
 .. table:: Output load range
@@ -472,10 +479,10 @@ every output at its SDC load and at 0.5 and 20 fF. These loads are table
 points, so the check confirms the flat figures and the table layout, not
 the interpolation between points. ``make test-timing-model`` shows it
 failing on a model whose ``uop_valid[0]`` table holds its 5 fF figure at
-every point (29.1 ps off at 20 fF). The largest differences on run 14's
-final database are given below.
+every point (22.4 ps off at 20 fF on run 15). The largest differences on
+run 15's final database are given below.
 
-.. table:: Timing models against flat timing (run 14, largest difference, ps)
+.. table:: Timing models against flat timing (run 15, largest difference, ps)
 
    =====  ======  ===========  ==================  ==================  ==================
    mode   corner  inputs       outputs, SDC load   outputs, 0.5 fF     outputs, 20 fF
@@ -492,32 +499,32 @@ final database are given below.
 The table gives, for each queue bank, the worst slack of its read address,
 read enable and read data paths, setup at SS and hold at FF, with the bank's
 distance from the mean of the 512 ``uop_data`` output registers. It comes
-from ``bank_slack.tcl`` on release 1.2's final database (run 14) with the
+from ``bank_slack.tcl`` on release 1.3's final database (run 15) with the
 sign-off SPEFs.
 
-.. table:: Read-path slack by bank (ps, run 14)
+.. table:: Read-path slack by bank (ps, run 15)
 
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
    bank  distance (um)  address setup   address hold   enable setup   enable hold    data setup   data hold    farthest
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
-   0     192.4          846.2           38.1           573.7          101.5          759.9        157.7
-   1     165.5          866.0           41.9           574.3          98.1           789.8        144.5
-   2     107.1          850.9           50.7           737.1          49.6           827.7        125.1
-   3     80.2           848.3           52.4           665.6          81.8           826.3        123.2
-   4     213.9          780.7           31.9           640.3          69.0           803.3        145.7        yes
-   5     187.0          873.8           26.8           653.5          42.6           812.3        143.6
-   6     128.7          875.5           26.1           715.0          37.3           831.2        127.0
-   7     101.8          792.2           26.6           701.0          39.4           833.1        132.9
+   0     193.3          875.1           13.5           690.2          20.7           773.9        157.9
+   1     166.4          875.1           15.8           699.5          15.7           799.4        144.0
+   2     108.1          894.3           11.4           690.7          17.0           837.4        131.6
+   3     81.2           873.2           12.6           683.3          19.4           815.5        134.8
+   4     215.2          876.7           24.1           617.0          123.1          844.8        124.3        yes
+   5     188.3          885.4           16.3           553.3          94.4           826.2        135.1
+   6     129.9          881.7           14.5           769.9          58.8           852.0        119.7
+   7     103.0          889.7           15.0           696.1          89.3           855.3        115.5
    ====  =============  ==============  =============  =============  =============  ===========  ===========  ========
 
-Bank 6 has the least address hold at FF (26.1 ps), and bank 4, the
-farthest, 31.9 ps. The read paths start and end inside the block, so the
+Bank 2 has the least address hold at FF (11.4 ps), and bank 4, the
+farthest, 24.1 ps. The read paths start and end inside the block, so the
 core sees none of them.
 
 11 Known limits
 ===============
 
-``signoff/pending`` is empty, and release 1.2's release run (run 14) gave
+``signoff/pending`` is empty, and release 1.3's release run (run 15) gave
 SIGNOFF PASS. The points below are not misses, but they bound
 what the views and figures can be used for.
 
@@ -531,15 +538,18 @@ what the views and figures can be used for.
    IR drop                          the analysis gives the macros 111.2 mW, the         the block's 1.37% of drop rests on that power;
                                     kit Liberty's clock-pin energy plus the             the chip level may add up to 10.2 mV on VDD
                                     specification's estimates                           and 10.5 mV on VSS
-   clock slew                       43.5 ps at TT at the worst register, against 60 ps  a clock that reaches ``clk`` much slower than
+   clock slew                       47.2 ps at TT at the worst register, against 60 ps  a clock that reaches ``clk`` much slower than
                                                                                         the integration SDC's 60 ps may take the
                                                                                         leaves over the limit
-   DRC                              the deck runs on 60 of the die's 300 windows in     the 55 windows that no draw reached, mostly
-                                    each draw; 17 draws on release 1.2's database       on the die's edges and two over the keep-out,
-                                    (sign-off's and seeds 2 to 17) reached 245          were not checked (release 1.2 notes,
-                                    windows and found no marker                         section 6)
+   DRC                              the deck runs on 60 of the die's 300 windows in     the windows that no draw reached were not
+                                    each draw; on release 1.3's database only the       checked (release 1.3 notes, section 6)
+                                    sign-off runs' draws were made, and found no
+                                    marker
    LVS                              the kit has no LVS deck: sign-off traces the        no device-level comparison was made
                                     GDS's metal and vias to the cells' pins
    spare cells                      the block carries none                              a fix after the base masks are made needs
                                                                                         new cells, and so new base layers
+   hand-off SDC reference           the free-running reference register arrives         the view's budgets are up to 14.3 ps from the
+                                    14.3 ps before the registers' mean at SS and        specification's (section 9.1)
+                                    7.0 ps at FF
    ===============================  ==================================================  ==============================================

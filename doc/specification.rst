@@ -259,7 +259,7 @@ clock and both macro enables are held low.
 
 SDFH has only an inverted output, so each flip-flop inverts. ``scan_out[k]``
 gives the bit shifted into ``scan_in[k]`` L cycles earlier, inverted when L is
-odd. The lengths below are those of release 1.2's netlist (9,082
+odd. The lengths below are those of release 1.3's netlist (9,157
 flip-flops).
 
 .. table:: Chain lengths
@@ -267,8 +267,8 @@ flip-flops).
    ================================  ======  ========
    chains                            length  inverted
    ================================  ======  ========
-   0, 2, 5, 8, 10, 13                567     yes
-   the other ten                     568     no
+   3, 6, 9, 12, 15                   573     yes
+   the other eleven                  572     no
    ================================  ======  ========
 
 7.2 Clock tree
@@ -287,11 +287,11 @@ at SS gets buffers ahead of its clock pin, to bring the port registers close
 to the registers' mean. Sign-off requires every register on a port path
 to lie within 5% of the period of the mean at every corner: 62.5 ps in
 ``func`` and 500 ps in ``shift``, where the scan chains put every register
-on a port path. In release 1.2 (run 14) sign-off's port skew, the largest
-such offset under the block's own SDC, is 36.9 ps in ``func`` (SS, 1,023
-registers) and 46.1 ps in ``shift`` (SS, 9,082 registers). The 999
+on a port path. In release 1.3 (run 15) sign-off's port skew, the largest
+such offset under the block's own SDC, is 59.3 ps in ``func`` (SS, 1,023
+registers) and 81.4 ps in ``shift`` (SS, 9,157 registers). The 999
 registers that a port reaches, or that reach a port, through logic alone
-lie at most 24.9 ps (west edge) from the mean at SS and 17.1 ps (east
+lie at most 37.1 ps (east edge) from the mean at SS and 25.2 ps (east
 edge) at FF under the integration SDC (section 5 of the integration
 notes).
 
@@ -466,7 +466,7 @@ because one point for each bump reads about twice the drop of the thin M9.
 For the drop analysis each 64x64 macro adds 1.2 mW and each 32x46 macro
 0.6 mW (21.6 mW in all), which are estimates because the models carry no
 power. Sign-off adds the clock-pin energy of the macros' Liberty (about
-4.3 to 4.5 mW a macro), so the macros draw 111.2 mW of the block's 132 mW in
+4.3 to 4.5 mW a macro), so the macros draw 111.2 mW of the block's 133 mW in
 the analysis, and the two macro rows draw about 11 W/mm2. The drop limit is
 3% per rail, 18.9 mV at SS, and it is checked for each tile of the macro
 rows and the middle band.

@@ -41,19 +41,24 @@ run 05 uses 4.
                  routing rounds
    14   9753a68  GDS, full route,    +21.8      0               +3.3 FF  0         0        12,954
                  ECO, sign-off
+   15   5b859ef  GDS, full route,    +12.5      0               +3.0 FF  0         0        13,145
+                 ECO, sign-off
    ===  =======  ==================  =========  ==============  =======  ========  =======  ===========
 
 The records are ``01-scan-enable.rst``, ``02-bank-count.rst``,
 ``03-trial-placement.rst``, ``05-clock-tree.rst``, ``06-first-pass.rst``,
 which also covers run 07, ``08-chain-order.rst``, ``09-spread-route.rst``,
 ``10-pin-order.rst``, ``11-closure.rst``, ``12-eco1.rst``,
-``13-spares.rst`` and ``14-repairs.rst``. Run 12 is the
+``13-spares.rst``, ``14-repairs.rst`` and ``15-retired.rst``. Run 12 is the
 functional ECO on run 11's final database, with its figures from its own
 whole sign-off run. Run 13, spare clusters on run 12's database, was
 stopped in its routing rounds, and no release carries it. Run 14 is
 release 1.2, a whole run of the flow from the repaired RTL; its timing and
 DRC count are the sign-off run's (DRC in 60 of 300 windows), its area is
-the routed design area, and its router ran at 12 threads. Run 11's timing and DRC count
+the routed design area, and its router ran at 12 threads. Run 15 is
+release 1.3, a whole run of the flow from the RTL with the retired mark,
+with the same kinds of figure as run 14; its area is the final stage's
+design area. Run 11's timing and DRC count
 are the sign-off run's on extracted parasitics (DRC in 60 of 300 windows),
 its area is the routed design area, and its router ran at 12 threads.
 Run 09's timing and DRC count are the sign-off run's on extracted

@@ -1,0 +1,114 @@
+.. ==========================================================================
+.. release-1.3.rst  Release 1.3 of the VDU block
+.. ==========================================================================
+
+==========================
+VDU vector decode unit 1.3
+==========================
+
+1 Release
+=========
+
+Release 1.3 is release 1.2's function with one repair, laid out once as a
+new run of the whole flow (run 15) at the outline, macro rows, pin order
+and power grid that the flow has fixed since the RTL freeze. ``make
+signoff`` builds it from ``rtl/`` and runs ``signoff/vdu.toml``. Release
+1.2 is rebuilt at commit 9e402b5 by the same command.
+
+2 Changes
+=========
+
+The repair is listed below. Its three bench tests fail on release 1.2's
+RTL and pass on release 1.3's.
+
+.. table:: Changes from release 1.2
+
+   ===  ==========================================================  ==================================
+   no.  change                                                      interface specification
+   ===  ==========================================================  ==================================
+   1    an instruction that retires before decode takes it is       section 7
+        never dropped or killed by a later flush, and does not
+        stop decode, however far the reorder buffer's tags have
+        moved on since (bench tests ``retired_flush``,
+        ``retired_stream`` and ``retired_input``)
+   ===  ==========================================================  ==================================
+
+The flow's ECO stage gained a signal slew round, which swaps the driver of
+every net with a pin over 310 ps at SS one threshold flavour faster. In
+run 15 it made one flip-flop SLVT, at the end of scan chain 0, whose net
+read 326.9 ps against the Liberty's 320 ps.
+
+3 Views
+=======
+
+``make views`` writes the views of run 15's final database into
+``build/vdu/views/``. The abstract and the timing models are committed in
+``views/``, and sign-off's rebuilt check compares them with the built
+ones. The abstract equals release 1.2's byte for byte. The SHA-256
+checksums of the built files follow. The GDS header holds the time of
+streaming and each SPEF header the time of writing, so a rebuilt GDS or
+SPEF has the same content and another checksum.
+
+.. table:: Views and checksums, run 15
+
+   =====================  ================================================================
+   file                   SHA-256
+   =====================  ================================================================
+   ``vdu.gds``            448f168924b04d46d81bc84cd24d771c3f784526da5a9a2bef3954bcf5536982
+   ``vdu.v``              9f6c5c36012d701474a1c8396f8c2bf770e40da96ae5c7e442ac6735234cbcdc
+   ``vdu_SS.spef``        bfa26479bad36d963f98e449e5e4e03417090d90db58ed0c96bd1b544323f744
+   ``vdu_FF.spef``        bfa26479bad36d963f98e449e5e4e03417090d90db58ed0c96bd1b544323f744
+   ``vdu_func.sdc``       51fccd8d00a973c8ddc147eaed349e0c9391a6c5f91750bc600229ae3ba1fb2d
+   ``vdu_shift.sdc``      07a0c1937b36cc385bb5502ab6eac418914302e61071400df36831a7e8488122
+   ``vdu.lef``            d9983ba13b7ca058afafc14814435a4f0833465cb386fdc0efddcb315ebede57
+   ``vdu_func_SS.lib``    a3afbd855f3fe41dd354dfcaede2afdf297b0623ce1f0ee05dda08a95702442c
+   ``vdu_func_FF.lib``    b61f5ae278f68b61000de1cb4723104e0da30c39f297474c0f4ac14cb88affcc
+   ``vdu_shift_SS.lib``   ca5505b78ccd5b9c8c66fa96c86cee8aa3e90e3b0a1f2ef37f83d1bd0814978e
+   ``vdu_shift_FF.lib``   e4e4fe1a1b788998698b07232b89b247dd99906ad8fd30e2c6c20560dabfa1ad
+   =====================  ================================================================
+
+The timing models differ from release 1.2's, so the core must time the
+block again with release 1.3's models and SDCs. The hand-off SDCs name a
+new budget reference register (integration notes, section 9.1).
+
+4 Sign-off
+==========
+
+``make signoff SIGNOFF_JOBS=13 SIGNOFF_ARGS=--record`` ran the whole
+``signoff run`` of ``signoff/vdu.toml`` on run 15's final database and the
+project's own checks (``checks-final``), which all passed.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 819 s
+   PASS  slack        36 of 36 items passed, 820 s
+   PASS  faults       1 of 1 items passed, 1483 s
+   N/A   record       46 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vdu: 30 passed; not applicable: frozen, antenna, levels, record
+
+.. table:: Sign-off figures, run 15
+
+   ==================================  ============================
+   figure                              value
+   ==================================  ============================
+   setup slack, SS (func)              +12.5 ps
+   setup slack, SS (shift)             +2,792.7 ps
+   hold slack, FF (func and shift)     +3.0 ps
+   port skew, shift at SS              81.4 ps (limit 500 ps)
+   port skew, func at SS               59.3 ps (limit 62.5 ps)
+   clock slew at TT                    47.2 ps (limit 60 ps)
+   clock latency at SS                 382.3 ps
+   IR drop VDD, VSS                    1.37% (8.64 mV), 1.32% (8.33 mV)
+   power in the workload window        132.7 mW
+   placed cells                        63,084
+   wire                                725,450 um
+   mutants killed, all and control     86.7%, 100%
+   ==================================  ============================
+
+``checks-final`` passed: the floorplan check (46.21% starting utilization,
+SLVT 9,783 of 63,084 cells, 15.5%), four-state reset, scan shift on
+``final.v`` (16 chains of 572 or 573 flip-flops, 9,157 in all), dequeue
+stages, bank slack, the drop tiles and layers and the ECO wire faults.
+``make check-views`` passed on the built views, and the fault cases of the
+abstract, view SDC and timing-model checks (``make test-abstract
+test-views-sdc test-timing-model``) each failed the damaged copy.
