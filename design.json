@@ -55,7 +55,7 @@
       "+test=crack",
       "+test=random +seed=1",
       "+test=vset +seed=1",
-      "+test=dequeue,retired_flush,retired_stream,retired_input",
+      "+test=dequeue,retired_flush,retired_stream,retired_input,retired_entry,retired_pair",
       "+test=flush +seed=1",
       "+test=versions,ring_flush",
       "+test=reset,reset_rob +seed=1",

@@ -3752,6 +3752,167 @@ module vdu_tb;
     input_round(ROUND_FLUSH_WAITING);
   endtask
 
+  // X holds the last credit, so drain D1 waits and decode holds. Drain D2,
+  // entry - 1 vadd.vv fillers and vadd.vv A then stand still in the skid
+  // buffer, A in entry 'entry', and a retire of A arrives there. The tags
+  // then move 127 on with no further retire, and a flush of the newest tag
+  // must leave B alone.
+  task automatic entry_round(int entry);
+    Insn        older;
+    Insn        waiting;
+    Insn        kept;
+    logic [7:0] flush_tag;
+    int         first;
+    int         start;
+    int         packets;
+    string      what;
+
+    what = $sformatf("retired_entry, entry %0d", entry);
+    retired_setup();
+
+    // Every credit held, X waiting
+    seq_hold = 1;
+    start = delivered_total;
+    first = model.prog.size();
+    for (int i = 0; i < CREDITS + 1; i++)
+      push_op(6'h00, IVV);
+    while (model.prog.size() < first + CREDITS + 1)
+      step();
+    run(20);
+    waiting = model.prog[first + CREDITS];
+    expect_true(delivered_total - start == CREDITS && waiting.delivered == 0,
+                $sformatf("%s: %0d micro-ops out and X delivered %0d, expected 48 and 0", what,
+                          delivered_total - start, waiting.delivered));
+
+    // D1 taken, decode holding
+    packets = packets_total;
+    push_packet(2, 1);
+    while (packets_total == packets)
+      step();
+    run(6);
+
+    // D2, fillers and A behind the hold
+    first   = model.prog.size();
+    packets = packets_total;
+    push_packet(2, 1);
+    for (int i = 1; i < entry; i++)
+      push_op(6'h00, IVV);
+    push(VADD_V1_V2_V3);
+    while (model.prog.size() < first + entry)
+      step();
+    run(4);
+    older = model.prog[first + entry - 1];
+    expect_true(packets_total == packets + 1 && drain_boundary.size() == 2 && older.enc == VADD_V1_V2_V3,
+                $sformatf("%s: D2, %0d fillers and A not all transferred behind D1", what, entry - 1));
+    expect_true(older.delivered == 0 && waiting.delivered == 0,
+                $sformatf("%s: X or A delivered while the credits were held", what));
+
+    // Retire of A while it waits
+    plan_rob(cyc + 1, 0, older.tag);
+    retire_tag = older.tag;
+    $display("%s: A tag %02x retired in cycle %0d", what, older.tag, cyc + 1);
+    run(4);
+    expect_true(older.delivered == 0, $sformatf("%s: A delivered before the credits returned", what));
+    seq_hold = 0;
+    await_uops(older, 200, $sformatf("%s: A, retired in the skid buffer", what));
+    wait_done(2000, $sformatf("%s: work up to A", what));
+
+    // Scalar instructions hold the tags between A and B
+    next_tag = older.tag + 8'd127;
+    transfer_one(VADD_V4_V5_V6, kept);
+    flush_tag = kept.tag + 8'd1;
+    plan_rob(cyc + 3, 1, flush_tag);
+    $display("%s: B tag %02x in cycle %0d, flush tag %02x in cycle %0d", what, kept.tag, kept.cycle, flush_tag,
+             cyc + 3);
+    await_uops(kept, 40, $sformatf("%s: B, older than the flush", what));
+    expect_true(!kept.flushed, $sformatf("%s: the model flushed B", what));
+    auto_retire = 1;
+    wait_done(2000, $sformatf("%s: work after the flush", what));
+  endtask
+
+  task automatic test_retired_entry();
+    for (int entry = 1; entry <= 5; entry++)
+      entry_round(entry);
+  endtask
+
+  // A drain, then vadd.vv P and Q. P retires behind the drain and Q does
+  // not, so stage D writes them as one pair with only slot 0 marked. A
+  // flush of P's tag in the cycle after the drain pulse must remove Q
+  // before any of its micro-ops leaves, and P's micro-op must arrive.
+  task automatic pair_round(int round);
+    Insn   kept;
+    Insn   dropped;
+    int    first;
+    int    start;
+    int    kept_seen;
+    int    marker;
+    string what;
+
+    what  = $sformatf("retired_pair, round %0d", round);
+    first = model.prog.size();
+    push_packet(2, 1);
+    push(VADD_V1_V2_V3);
+    push(VADD_V4_V5_V6);
+    while (model.prog.size() == first)
+      step();
+    kept = model.prog[first];
+    plan_rob(cyc + 1, 0, kept.tag);
+    retire_tag = kept.tag;
+    while (model.prog.size() == first + 1)
+      step();
+    dropped = model.prog[first + 1];
+
+    // Flush in the cycle after the drain pulse
+    start = cyc;
+    while (csr_drained !== 1'b1 && cyc - start < 100)
+      step();
+    expect_true(csr_drained === 1'b1, $sformatf("%s: no drain pulse within 100 cycles", what));
+    expect_true(kept.delivered == 0 && dropped.delivered == 0,
+                $sformatf("%s: P or Q delivered before the drain pulse", what));
+    plan_rob(cyc + 1, 1, kept.tag);
+
+    // P's micro-op and the marker, and nothing of Q
+    kept_seen = 0;
+    marker    = -1;
+    start     = cyc;
+    while (cyc - start < 20) begin
+      step();
+      if (uop_flush === 1'b1 && marker < 0)
+        marker = cyc;
+      for (int i = 0; i < 4; i++) begin
+        if (!uop_valid[i])
+          continue;
+        if (uop_data[128*i+101 +: 8] == kept.tag) begin
+          if (uop_data[128*i +: 128] !== kept.uop(0))
+            fail($sformatf("%s: micro-op mismatch\n  got      %s\n  expected %s", what,
+                           uop_text(uop_data[128*i +: 128]), uop_text(kept.uop(0))));
+          kept_seen++;
+        end
+        if (uop_data[128*i+101 +: 8] == dropped.tag && marker < 0)
+          fail($sformatf("%s: micro-op of Q (tag %02x) on uop_ in cycle %0d, before the marker of the flush of tag %02x",
+                         what, dropped.tag, cyc, kept.tag));
+        if (uop_data[128*i+101 +: 8] == dropped.tag && marker >= 0)
+          fail($sformatf("%s: micro-op of Q (tag %02x) on uop_ in cycle %0d, after the marker in cycle %0d",
+                         what, dropped.tag, cyc, marker));
+      end
+    end
+    expect_true(kept_seen == kept.count,
+                $sformatf("%s: %0d of %0d micro-ops of P (tag %02x) on uop_", what, kept_seen, kept.count, kept.tag));
+    expect_true(marker >= 0, $sformatf("%s: no flush marker after the flush of tag %02x", what, kept.tag));
+    expect_true(!kept.flushed && dropped.flushed, $sformatf("%s: the model kept Q or flushed P", what));
+    wait_done(400, what);
+  endtask
+
+  // Each round's flush moves the in-flight table's tail back to Q's entry,
+  // so the tail advances one entry a round and Q takes every entry in turn.
+  task automatic test_retired_pair();
+    retired_setup();
+    for (int round = 0; round < 66; round++)
+      pair_round(round);
+    $display("retired_pair: 66 rounds of P and Q written as one pair, each with a flush of P's tag");
+    auto_retire = 1;
+  endtask
+
   // ========================================================================
   // Main sequence and watchdog
   // ========================================================================
@@ -3799,6 +3960,8 @@ module vdu_tb;
       "retired_flush":  test_retired_flush();
       "retired_stream": test_retired_stream();
       "retired_input":  test_retired_input();
+      "retired_entry":  test_retired_entry();
+      "retired_pair":   test_retired_pair();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
