@@ -42,8 +42,8 @@ half kill by position.
 The bench tests
 ===============
 
-Three tests joined the run ``+test=dequeue``, which is now
-``+test=dequeue,retired_flush,retired_stream,retired_input``:
+Five tests joined the run ``+test=dequeue``, which is now
+``+test=dequeue,retired_flush,retired_stream,retired_input,retired_entry,retired_pair``:
 
 .. table:: Bench tests of the retired mark
 
@@ -59,14 +59,20 @@ Three tests joined the run ``+test=dequeue``, which is now
                        without credit, in three rounds: a later flush, a later
                        retire with a stream, and a flush of the retired tag while
                        the instruction waits
+   ``retired_entry``   as ``retired_flush``, with the retired instruction held at
+                       each skid-buffer entry from 1 to 5 when its retire comes
+   ``retired_pair``    a retired P and an unretired Q written in one cycle and a
+                       flush of P's tag, in 66 rounds, so that Q takes every
+                       in-flight table index; Q's micro-op must never appear
    ==================  ============================================================
 
 The bench's lane-sequencer model never squashes a micro-op of a retired
 instruction, and its end check waits for every micro-op of every
 transferred instruction that was not flushed, retired or not.
 
-On the RTL of release 1.2 each test fails when run on its own (the first
-error of each follows), and the whole run stops in the first:
+On the RTL of release 1.2 each of the first three fails when run on its
+own (the first error of each follows), and the whole run stops in the
+first:
 
 .. code-block:: text
 
@@ -204,5 +210,34 @@ Of the 30 mutants drawn, four survived. Two are the equivalent survivors
 of release 1.2 (bit 124 of the south row's read data, and the cracker's
 free count reset to 6). The other two are in the new logic: a retire that
 misses the mark of skid-buffer entry 2 only, and table entry 44 taking
-slot 0's mark when it is written second. Neither is equivalent; each needs
-a test that puts a retired instruction at that entry.
+slot 0's mark when it is written second. Neither is equivalent, and no
+test put a retired instruction at either entry. The tests
+``retired_entry`` and ``retired_pair`` were written for them and fail on
+hand-mutated copies of the RTL:
+
+.. code-block:: text
+
+   ERROR cycle 2055: retired_entry, entry 2: B, older than the flush: 0 of 1 micro-ops of tag b6 on uop_ within 40 cycles of cycle 2015
+   ERROR cycle 4128: retired_pair, round 48: micro-op of Q (tag 0c) on uop_ in cycle 4128, after the marker in cycle 4124
+
+Release run
+===========
+
+``signoff run signoff/vdu.toml -j 10 --release`` ran on the same database
+from a clean clone of commit cc3f7f1 in 1 h 0 min, with the same
+figures:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 1410 s
+   PASS  record       48 of 48 items passed, 0 s
+   SIGNOFF PASS vdu: 31 passed; not applicable: frozen, antenna, levels
+
+Its bench had neither ``retired_entry`` nor ``retired_pair``, so the same
+two mutants survived in it. Both tests came in commit becc4c3, on which
+the function checks ran again (release 1.3 notes, section 6).
+``.ci/run`` passed on a clean clone of becc4c3 with an empty HOME in
+18 min 46 s.
+
+Not checked: DRC beyond sign-off's 60 windows, and the cause of the port
+skew in ``func`` rising from 36.9 to 59.3 ps.

@@ -55,16 +55,21 @@ stage on release 1.1 (`eco/r12/`, `eco/r12.mk`, `signoff/vdu_r12.toml`),
 which never routed clean and is in no release (`runs/13-spares.rst`), stay
 in the tree outside the build and CI and run at that commit.
 
-`signoff/pending` is empty. Release 1.2's release run (`make signoff
-SIGNOFF_JOBS=12 SIGNOFF_ARGS=--release`, on run 14's final database
-rebuilt from commit 8423999's files) gave **SIGNOFF PASS** with 31 checks
-passed and record 48 of 48, and the project's own checks passed.
+`signoff/pending` is empty. Release 1.3's release run (`signoff run
+signoff/vdu.toml --release` on run 15's final database, from a clean
+clone of commit cc3f7f1) gave **SIGNOFF PASS** with 31 checks passed and
+record 48 of 48, and the project's own checks passed on that database.
+Commit becc4c3 added two bench tests after it, and the function checks
+were run again on that bench (`doc/release-1.3.rst`, section 6).
 
 Open items: 36 reserved-encoding forms that the block accepts
 (`doc/reserved_forms.rst`, specification section 11.6), whose RVV 1.0
 section numbers were not checked against the standard's text; the block
-carries no spare cells; and the limits listed in section 11 of the
-integration notes.
+carries no spare cells; release 1.3's DRC was drawn in sign-off's 60 of
+300 windows only; its port skew in `func` is 59.3 ps of the 62.5 ps
+allowed, for a cause not traced; and the limits listed in section 11 of
+the integration notes, among them a hand-off SDC whose budget reference
+lies 14.3 ps before the registers' mean at SS.
 
 ## Targets
 
@@ -89,11 +94,13 @@ resized (0, 0, 0), at most 66 nets rerouted (66).
 
 The project's sign-off is the machine's `signoff` command with
 `signoff/vdu.toml`. Run 15's final database (release 1.3) went through
-`make signoff SIGNOFF_JOBS=13 SIGNOFF_ARGS=--record`, which gave SIGNOFF
-PASS with 30 checks passed and recorded its figures in
-`runs/signoff.csv`, and the project's own checks passed. The results
-below are that run's. Releases 1.0 to 1.2 have their own sign-off
-sections in their release notes.
+two whole runs: `make signoff SIGNOFF_JOBS=13 SIGNOFF_ARGS=--record`,
+which gave SIGNOFF PASS with 30 checks passed and recorded its figures in
+`runs/signoff.csv`, with the project's own checks passing, and `signoff
+run --release` from a clean clone of commit cc3f7f1, which gave
+**SIGNOFF PASS** with 31 checks passed. The results below are the release
+run's; its figures equal the first run's. Releases 1.0 to 1.2 have their
+own sign-off sections in their release notes.
 
 | check | result, run 15 |
 |---|---|
@@ -105,7 +112,7 @@ sections in their release notes.
 | drc | pass: no marker in the judged rules, in 60 of 300 windows |
 | ir | pass: VDD 1.37% (8.64 mV), VSS 1.32% (8.33 mV) (at most 3%) |
 | rebuilt | pass: the committed abstract and timing models equal a fresh `make views` |
-| record | not compared: the run wrote its figures |
+| record | pass: the 48 main figures lie within their bounds of `runs/signoff.csv` |
 | frozen, antenna, levels | not applicable: nothing is frozen, the kit has no antenna rules, and the block has one level |
 
 Of the four mutant survivors, two are equivalent. One holds bit 124 of the
@@ -116,7 +123,9 @@ free count to 6 instead of 4, which stage D only compares with 0 and 2, so it
 acts the same. The other two are in the retired mark and are not
 equivalent: one drops the mark of skid-buffer entry 2 and one gives
 in-flight table entry 44 slot 0's mark when it is written second. The
-bench puts no retired instruction at either entry.
+bench tests `retired_entry` and `retired_pair`, added after the release
+run in commit becc4c3, sweep a retired instruction over every skid-buffer
+entry and table index and catch both on hand-mutated copies of the RTL.
 
 The project's own checks are listed below. Each fails on damaged inputs in
 `tests/cases/`, which the `test-` targets run. The results are from run 15's
@@ -170,8 +179,8 @@ and the four-state simulation beside synthesis and the layout flow through
 detailed placement, then `signoff run --early` on the placed database, the
 floorplan, dequeue-stage and scan shift checks on the placed database and
 netlist, and the fault cases of every own check that reads the placed
-database or no database. From a clean checkout of 8423999, with an empty
-HOME and beside the layout flow, `.ci/run` took 22 minutes 2 seconds. The fault cases of the
+database or no database. From a clean checkout of becc4c3, with an empty
+HOME and beside a sign-off run, `.ci/run` took 18 minutes 46 seconds. The fault cases of the
 abstract, timing model, view SDC and ECO wire checks need the routed block:
 `make test-abstract test-timing-model test-views-sdc test-eco-wires` runs
 them. The layout stops on an
