@@ -142,7 +142,29 @@ and its checks do not depend on the bench.
 6 Function checks with the added tests
 ======================================
 
-The function checks' results on commit becc4c3 are given below.
+``signoff run signoff/vdu.toml -j 4 --only
+lock,design,bench,coverage,mutants,gatesim,faults`` ran on commit becc4c3.
+Sign-off draws the same 30 mutants from the same RTL, and the two tests
+caught the two that had survived in the new logic:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 3028 s
+   PASS  coverage     3 of 3 items passed, 3031 s
+   PASS  gatesim      24 of 24 items passed, 3785 s
+   PASS  mutants      2 of 2 items passed, 3903 s
+
+Mutants are now 28 of 30 caught in all (93.3%) and 20 of 20 in control
+logic. The two survivors are release 1.2's equivalent ones, bit 124 of
+the south row's read data and the cracker's free count reset to 6. The
+``faults`` check of this run had not finished when these notes were
+written. It passed on the previous bench in both whole runs, and added
+tests can only make the damaged RTL fail more often.
+
+Six more DRC draws (``signoff run --only drc --seed N`` with seeds 2 to
+7) on run 15's database found no marker. ``make drc-windows`` stopped on
+a window of seed 3 whose clip box does not lie on its grid, so the
+windows that the draws reached were not counted.
 
 7 Open items
 ============
@@ -153,9 +175,9 @@ checked against the standard's text, and it carries no spare cells. The
 limits in section 11 of the integration notes stand: typical-only macro
 timing and no macro GDS, the macro power that the drop analysis rests on,
 no device-level LVS, and a hand-off SDC whose budget reference lies
-14.3 ps before the registers' mean at SS. Sign-off's DRC ran on its
-default 60 of the 300 windows only; the extra draws made for release 1.2
-were not repeated on this database. The port skew in ``func`` is 59.3 ps
+14.3 ps before the registers' mean at SS. Seven DRC draws of 60 of the
+300 windows each were made on this database, and the windows they reached
+were not counted (section 6). The port skew in ``func`` is 59.3 ps
 of the 62.5 ps allowed, and its cause was not traced. Sign-off's draw
 mutated the marks of skid-buffer entry 2 and in-flight table entry 44
 only; the tests that kill those mutants sweep every entry.

@@ -235,9 +235,12 @@ figures:
 
 Its bench had neither ``retired_entry`` nor ``retired_pair``, so the same
 two mutants survived in it. Both tests came in commit becc4c3, on which
-the function checks ran again (release 1.3 notes, section 6).
+``signoff run --only`` of the function checks passed bench, coverage,
+gatesim and mutants, with 28 of the same 30 mutants caught (release 1.3
+notes, section 6).
 ``.ci/run`` passed on a clean clone of becc4c3 with an empty HOME in
 18 min 46 s.
 
-Not checked: DRC beyond sign-off's 60 windows, and the cause of the port
-skew in ``func`` rising from 36.9 to 59.3 ps.
+Six more DRC draws (seeds 2 to 7) found no marker; the windows they
+reached were not counted. Not checked: the cause of the port skew in
+``func`` rising from 36.9 to 59.3 ps.

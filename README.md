@@ -65,8 +65,8 @@ were run again on that bench (`doc/release-1.3.rst`, section 6).
 Open items: 36 reserved-encoding forms that the block accepts
 (`doc/reserved_forms.rst`, specification section 11.6), whose RVV 1.0
 section numbers were not checked against the standard's text; the block
-carries no spare cells; release 1.3's DRC was drawn in sign-off's 60 of
-300 windows only; its port skew in `func` is 59.3 ps of the 62.5 ps
+carries no spare cells; the windows that release 1.3's seven DRC draws
+reached were not counted; its port skew in `func` is 59.3 ps of the 62.5 ps
 allowed, for a cause not traced; and the limits listed in section 11 of
 the integration notes, among them a hand-off SDC whose budget reference
 lies 14.3 ps before the registers' mean at SS.
@@ -104,12 +104,12 @@ own sign-off sections in their release notes.
 
 | check | result, run 15 |
 |---|---|
-| lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, faults | pass; bench 15 of 15; coverage 100% of lines and branches with no exclusion; mutants 86.7% of all (26 of 30, at least 85%) and 100% in control logic; the project's fault case is caught |
+| lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, faults | pass; bench 15 of 15; coverage 100% of lines and branches with no exclusion; mutants 86.7% of all (26 of 30, at least 85%) and 100% in control logic, and 93.3% (28 of 30) with the bench of becc4c3; the project's fault case is caught |
 | placement, macros, grid, power, goals, corners, parasitics, clocks, electrical, sdc, constrained, exceptions | pass; port skew 81.4 ps in `shift` at SS (at most 500 ps there) and 59.3 ps in `func` at SS (at most 62.5 ps); clock slew 47.2 ps at TT (at most 60); power 132.7 mW in the workload window |
 | slack | pass: setup +12.5 ps at SS in `func` and +2,792.7 ps in `shift`, hold +3.0 ps at FF in both modes |
 | routing | pass: no router marker, open or short, 725,450 um of wire |
 | lvs | pass: the GDS's metal and vias traced to the cells' pins (the kit has no LVS deck) |
-| drc | pass: no marker in the judged rules, in 60 of 300 windows |
+| drc | pass: no marker in the judged rules, in 60 of 300 windows; six more draws (`--seed 2` to `7`) found none either, and the windows they reached were not counted (`make drc-windows` stops on a window of seed 3 off its grid) |
 | ir | pass: VDD 1.37% (8.64 mV), VSS 1.32% (8.33 mV) (at most 3%) |
 | rebuilt | pass: the committed abstract and timing models equal a fresh `make views` |
 | record | pass: the 48 main figures lie within their bounds of `runs/signoff.csv` |
@@ -125,7 +125,8 @@ equivalent: one drops the mark of skid-buffer entry 2 and one gives
 in-flight table entry 44 slot 0's mark when it is written second. The
 bench tests `retired_entry` and `retired_pair`, added after the release
 run in commit becc4c3, sweep a retired instruction over every skid-buffer
-entry and table index and catch both on hand-mutated copies of the RTL.
+entry and table index and catch both on hand-mutated copies of the RTL,
+and in sign-off's mutant run on that commit, which caught 28 of 30.
 
 The project's own checks are listed below. Each fails on damaged inputs in
 `tests/cases/`, which the `test-` targets run. The results are from run 15's
